@@ -59,12 +59,41 @@ def split(group, count):
 chains = [(f"test_si[{i}]", f"test_so[{i}]", chain) for i, chain in enumerate(split(flops["core_clk"], core_chains))]
 chains.append((f"test_si[{core_chains}]", f"test_so[{core_chains}]", serpentine(flops["ring_clk"], 4)))
 
-# Keep a synchronizer's first stage off the end of a chain
-# A first stage that drives an output port fails the crossing check.
-for _, _, chain in chains:
-    if "first_stage" in chain[-1].getName():
-        index = max(i for i, inst in enumerate(chain) if "first_stage" not in inst.getName())
-        chain.append(chain.pop(index))
+# End each chain on an ungated register that is no synchronizer's first stage
+# The last flop drives an output port, so sign-off holds it to the port registers'
+# spread around the mean clock arrival, which a gated branch misses. A first stage
+# that drives an output port fails the crossing check. The nearest such flop to
+# the chain's end is moved there.
+def ungated(inst):
+    net = inst.findITerm("CLK").getNet()
+    return net is not None and any(bterm.getName() in scan_swap.SCAN_CLOCKS for bterm in net.getBTerms())
+
+
+def end_candidate(inst):
+    return ungated(inst) and "first_stage" not in inst.getName()
+
+
+# A chain with no such flop of its own takes one from another chain of its clock.
+def distance(inst, x, y):
+    inst_x, inst_y = location(inst)
+    return abs(inst_x - x) + abs(inst_y - y)
+
+
+for _, output_name, chain in chains:
+    if end_candidate(chain[-1]):
+        continue
+    end_x, end_y = location(chain[-1])
+    candidates = [(chain, i) for i, inst in enumerate(chain) if end_candidate(inst)]
+    if not candidates:
+        clock = scan_swap.clock_source(chain[-1].findITerm("CLK").getNet(), cache)
+        candidates = [(other, i) for _, _, other in chains if other is not chain
+                      and scan_swap.clock_source(other[0].findITerm("CLK").getNet(), cache) == clock
+                      for i, inst in enumerate(other[:-1]) if end_candidate(inst)]
+    if not candidates:
+        raise RuntimeError(f"scan stitch: no ungated flop can end the chain to {output_name}")
+    source, index = min(candidates, key=lambda pair: distance(pair[0][pair[1]], end_x, end_y))
+    chain.append(source.pop(index))
+    print(f"scan stitch: {output_name} ends on {chain[-1].getName()}")
 
 # Stitch each chain from its input port through QN to SI, ending on its output port
 tie_net = block.findNet("scan_tie_low")

@@ -22,19 +22,26 @@ read_slang -D SYNTHESIS --compat=vcs --ignore-assertions --keep-hierarchy \
 setattr -unset init
 hierarchy -check -top $top
 
+# Map arrays to word-wide flip-flops before the generic passes, without merging
+# neighbouring words into wide ports, so that each flip-flop keeps its RTL name
+# (array[word][bit]) and sign-off can pair it with the RTL's register.
+yosys proc
+memory -nowiden
+
+# State machines keep the RTL's encoding (-nofsm), which the RTL comparison needs.
 # Keep the top-level units apart for the area breakdown
 if { $units_only } {
   foreach unit $::env(UNITS) {
     setattr -mod -set keep_hierarchy 1 $unit "${unit}\$*"
   }
-  synth -top $top -noabc -run :fine
+  synth -top $top -noabc -nofsm -run :fine
   flatten
 } else {
-  synth -top $top -flatten -noabc -run :fine
+  synth -top $top -flatten -noabc -nofsm -run :fine
 }
 
 # Map carries to Kogge-Stone lookahead
-synth -top $top -noabc -run fine: \
+synth -top $top -noabc -nofsm -run fine: \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 
 # Drop what the netlist can't carry
