@@ -82,21 +82,74 @@ foreach kind {ingress egress} {
     set in_slice([$inst getName]) $kind
   }
 }
+# The tree builder moves each clock gate to the center of its registers, so a gate
+# is sorted by that point. Run 09 sorted the 64 survivor FIFO gates by their placed
+# points, all in one quadrant, and their tap then reached gates 50 um away.
+proc gate_center {inst} {
+  global dbu
+  set x_min ""
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    if { $x_min eq "" } {
+      lassign [list $x $x $y $y] x_min x_max y_min y_max
+    }
+    set x_min [expr {min($x_min, $x)}]
+    set x_max [expr {max($x_max, $x)}]
+    set y_min [expr {min($y_min, $y)}]
+    set y_max [expr {max($y_max, $y)}]
+  }
+  if { $x_min eq "" } {
+    return [$inst getLocation]
+  }
+  return [list [expr {($x_min + $x_max) / 2}] [expr {($y_min + $y_max) / 2}]]
+}
+
+proc quadrant_of_point {x y} {
+  global center_x center_y dbu
+  set north [expr {$y / double($dbu) >= $center_y}]
+  set east [expr {$x / double($dbu) >= $center_x}]
+  return [lindex {{sw se} {nw ne}} $north $east]
+}
+
 foreach iterm [$clock_net getITerms] {
   if { ![$iterm isInputSignal] } {
     continue
   }
   set inst [$iterm getInst]
   set name [$inst getName]
+  set point [$inst getLocation]
   if { [string match ICG* [[$inst getMaster] getName]] } {
     set gate_sinks [llength [[[$inst findITerm GCLK] getNet] getITerms]]
     set kind [expr {$gate_sinks > $::env(CLOCK_GATE_TAP_SINKS) ? "large_gates" : "gates"}]
+    set point [gate_center $inst]
+    set sink_point($name) $point
   } elseif { [info exists in_slice($name)] } {
     set kind $in_slice($name)
   } else {
     set kind registers
   }
-  lappend sinks([quadrant $inst],$kind) $iterm
+  lappend sinks([quadrant_of_point {*}$point],$kind) $iterm
+}
+
+# Split a quadrant's small gates into groups of nearby gates, one tap each
+# Each cut halves the group across its longer side.
+proc split_gates {iterms size} {
+  global sink_point
+  if { [llength $iterms] <= $size } {
+    return [list $iterms]
+  }
+  set xs [lmap iterm $iterms {lindex $sink_point([[$iterm getInst] getName]) 0}]
+  set ys [lmap iterm $iterms {lindex $sink_point([[$iterm getInst] getName]) 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set keyed [lmap iterm $iterms {list [lindex $sink_point([[$iterm getInst] getName]) $axis] $iterm}]
+  set sorted [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_gates [lrange $sorted 0 [expr {$half - 1}]] $size] \
+                 [split_gates [lrange $sorted $half end] $size]]
 }
 
 # Add one clock buffer at a point in um, driven from a net
@@ -125,8 +178,13 @@ set net [add_clock_buffer clock_trunk_0 $trunk_x [expr {$core_north - 2.0}] $clo
 set root [add_clock_buffer clock_htree_root $center_x $center_y $net]
 
 # Build the H-tree to four taps at the quadrant centers
+# Each quadrant's tap buffers hang on quadrant buffers of at most CLOCK_TAP_FANOUT
+# taps each, so that every tap sees the same depth and a quadrant crowded with
+# large gates does not load the side buffer. Run 09 hung 30 taps on one side
+# buffer, which read 149 ps of slew at the fast corner and made that half late.
 set quarter_x [expr {($core_east - $core_west) / 4}]
 set quarter_y [expr {($core_north - $core_south) / 4}]
+set tap_fanout $::env(CLOCK_TAP_FANOUT)
 set tap_nets {}
 foreach side {w e} sign {-1 1} {
   set side_x [expr {$center_x + $sign * $quarter_x}]
@@ -134,24 +192,49 @@ foreach side {w e} sign {-1 1} {
   foreach end {s n} end_sign {-1 1} {
     set corner $end$side
     set tap_y [expr {$center_y + $end_sign * $quarter_y}]
-    foreach kind {registers gates ingress egress} {
-      if { ![llength $sinks($corner,$kind)] } {
-        continue
+
+    # List the quadrant's taps
+    set taps {}
+    foreach kind {registers ingress egress} {
+      if { [llength $sinks($corner,$kind)] } {
+        lappend taps clock_tap_${corner}_$kind $sinks($corner,$kind)
       }
-      set tap [add_clock_buffer clock_tap_${corner}_$kind $side_x $tap_y $middle]
-      foreach iterm $sinks($corner,$kind) {
+    }
+    set group 0
+    foreach gate_group [split_gates $sinks($corner,gates) $::env(CLOCK_GATE_GROUP)] {
+      if { [llength $gate_group] } {
+        lappend taps clock_tap_${corner}_gates_$group $gate_group
+        incr group
+      }
+    }
+    foreach iterm $sinks($corner,large_gates) {
+      lappend taps clock_tap_${corner}_gate_[expr {[llength $taps] / 2}] [list $iterm]
+    }
+    if { ![llength $taps] } {
+      continue
+    }
+
+    # Add the quadrant buffers, then the taps on them in turn
+    set tap_count [expr {[llength $taps] / 2}]
+    set quadrant_count [expr {($tap_count + $tap_fanout - 1) / $tap_fanout}]
+    set quadrant_nets {}
+    for {set i 0} {$i < $quadrant_count} {incr i} {
+      lappend quadrant_nets [add_clock_buffer clock_htree_${corner}_$i $side_x $tap_y $middle]
+    }
+    set index 0
+    foreach {name tap_sinks} $taps {
+      set parent [lindex $quadrant_nets [expr {$index % $quadrant_count}]]
+      set tap [add_clock_buffer $name $side_x $tap_y $parent]
+      foreach iterm $tap_sinks {
         $iterm disconnect
         $iterm connect $tap
       }
       lappend tap_nets [$tap getName]
-      puts "cts: tap $corner $kind, [llength $sinks($corner,$kind)] sinks"
+      incr index
     }
-    foreach iterm $sinks($corner,large_gates) {
-      set tap [add_clock_buffer clock_tap_${corner}_gate_[llength $tap_nets] $side_x $tap_y $middle]
-      $iterm disconnect
-      $iterm connect $tap
-      lappend tap_nets [$tap getName]
-      puts "cts: tap $corner for [[$iterm getInst] getName]"
+    puts "cts: quadrant $corner, $tap_count taps on $quadrant_count buffers"
+    foreach {name tap_sinks} $taps {
+      puts "cts: tap $name, [llength $tap_sinks] sinks"
     }
   }
 }
@@ -224,6 +307,7 @@ foreach iterm $sram_clock_pins {
   lappend sram_clock([$inst getName]) $iterm
 }
 set sram_buffers 0
+set sram_branches {}
 foreach {name pins} [array get sram_clock] {
   set inst [$block findInst $name]
   lassign [[lindex $pins 0] getAvgXY] found x y
@@ -237,7 +321,14 @@ foreach {name pins} [array get sram_clock] {
       set best_distance $distance
     }
   }
+  # Feed it one level above the leaf, since its 50 fF make it slower than a leaf
+  # buffer, and let the balancing below add what it still lacks.
   set parent [[[$best getInst] findITerm A] getNet]
+  set upper [$parent getFirstOutput]
+  if { $upper ne "NULL" && [string match BUF* [[[$upper getInst] getMaster] getName]]
+       && ![string match clock_tap_* [[$upper getInst] getName]] } {
+    set parent [[[$upper getInst] findITerm A] getNet]
+  }
   set buffer [odb::dbInst_create $block $sram_master clock_sram_$sram_buffers]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
@@ -248,6 +339,7 @@ foreach {name pins} [array get sram_clock] {
   foreach pin $pins {
     $pin connect $output
   }
+  lappend sram_branches [$buffer findITerm A] $pins
   incr sram_buffers
   puts [format "cts: %s on %s, beside %s" $name [$parent getName] [[$best getInst] getName]]
 }
@@ -284,6 +376,7 @@ foreach name $tap_nets {
 foreach gate $gates {
   lappend branches [$gate findITerm CLK] [clock_sinks [[$gate findITerm GCLK] getNet]]
 }
+lappend branches {*}$sram_branches
 set delay_buffers 0
 estimate_parasitics -placement
 for {set round 1} {$round <= 3} {incr round} {
@@ -310,6 +403,32 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   estimate_parasitics -placement
 }
+
+# Delay early port registers one by one
+# A leaf tree spread along the ingress edge reached its nearest port register 36 ps
+# ahead of the port registers' mean arrival, against 30 ps allowed.
+set port_pins {}
+foreach kind {ingress egress} {
+  foreach inst [lsort -unique $slice($kind)] {
+    lappend port_pins [$inst findITerm CLK]
+  }
+}
+set port_mean [branch_latency $port_pins]
+set port_added 0
+foreach iterm $port_pins {
+  if { [pin_arrival $iterm] >= $port_mean - $::env(CLOCK_PORT_WINDOW) } {
+    continue
+  }
+  set inst [$iterm getInst]
+  set pin [get_pins [$inst getName]/CLK]
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell $::env(CLOCK_DELAY_BUFFER) -net [get_full_name [get_nets -of_objects $pin]] \
+    -load_pins $pin -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name clock_delay_$delay_buffers
+  incr delay_buffers
+  incr port_added
+}
+puts [format "cts: port registers' mean arrival %.1f ps, %d delayed" $port_mean $port_added]
 detailed_placement
 
 # Report the spread of the balanced branches
