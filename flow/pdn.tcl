@@ -17,17 +17,18 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.6 -pitch $::env(PDN_M5_PITCH) -offset 1.0
 
 # Add the M8 and M9 mesh, with block pins on M9
-# Straps of each net repeat every 10 um, so a 16 um pad covers one strap of its own
-# net at its center.
-set mesh_width 1.6
-set mesh_pitch 10.0
+# Straps are at the deck's widest (2.0 um, M8.W.5 and M9.W.5) and closest (1.0 um,
+# M8.S.8), so each net covers a third of both layers. Centering VDD at 24 um puts
+# three whole straps of its own net under every 16 um pad of either rail.
+set mesh_width 2.0
+set mesh_spacing 1.0
+set mesh_pitch [expr {2 * ($mesh_width + $mesh_spacing)}]
 set core [[ord::get_db_block] getCoreArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set core_x [expr {[$core xMin] / double($dbu)}]
 set core_y [expr {[$core yMin] / double($dbu)}]
-set first_x [expr {fmod(25.0 - $core_x, $mesh_pitch)}]
-set first_y [expr {fmod(25.0 - $core_y, $mesh_pitch)}]
-set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
+set first_x [expr {fmod(24.0 - $core_x, $mesh_pitch)}]
+set first_y [expr {fmod(24.0 - $core_y, $mesh_pitch)}]
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $first_y
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $first_x
 
@@ -36,16 +37,22 @@ add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -p
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # Seven rows of cuts keep the stack's M6 pads under the deck's 0.64 um limit on the
-# height of an M6 shape (M6.W.2), where a full 1.6 um strap width breaks it.
+# height of an M6 shape (M6.W.2), which a stack as wide as the M8 strap breaks.
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Give every SRAM its own M5 to M7 grid under the mesh
+# A register file draws about 11 mA a rail through eleven short M4 pins, so its grid
+# is dense: every M5 strap crossing a pin is one V4 cut, and M6 and M7 repeat at
+# 1.6 um to keep the via counts up at each level.
+# The halo is 2.5 um above and below, because the M7 straps run on to the M8 strap
+# across the macro's edge, and a core M5 strap ending there puts its via stack beside
+# them (V7.W.1, V7.S.1-2-3, M7.S.1).
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeregfile_.*} \
-  -halo {0.5 0.5 0.5 0.5} -grid_over_boundary -starts_with POWER
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.6 -pitch 2.16 -offset 0.5
-add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.5 -pitch 5.4 -offset 0.5
-add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 0.5 -pitch 3.0 -offset 0.3
+  -halo {0.5 2.5 0.5 2.5} -grid_over_boundary -starts_with POWER
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.15 -pitch 0.54 -offset 0.3
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.512 -pitch 1.6 -offset 0.3
+add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 0.256 -pitch 1.6 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.34 0.08}

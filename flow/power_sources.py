@@ -5,7 +5,7 @@ import os
 from openroad import Design, Tech
 
 PAD = 16.0
-POINT_STEP = 4.0
+POINT_STEP = 2.0
 
 tech = Tech()
 design = Design(tech)
@@ -27,7 +27,7 @@ for net_name, (first_x, first_y) in bumps.items():
             if box.getTechLayer() is not None and box.getTechLayer().getName() == "M9":
                 straps.append((box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu))
 
-    # Take points along each M9 strap that passes under a pad
+    # Take points along each M9 strap whose whole width lies under a pad
     points = []
     pads = 0
     x = first_x
@@ -37,9 +37,9 @@ for net_name, (first_x, first_y) in bumps.items():
             pads += 1
             found = 0
             for x0, y0, x1, y1 in straps:
-                if x0 >= x + PAD / 2 or x1 <= x - PAD / 2:
+                if x0 < x - PAD / 2 or x1 > x + PAD / 2:
                     continue
-                center = (max(x0, x - PAD / 2) + min(x1, x + PAD / 2)) / 2
+                center = (x0 + x1) / 2
                 step = y - PAD / 2 + POINT_STEP / 2
                 while step < y + PAD / 2:
                     if y0 <= step <= y1:

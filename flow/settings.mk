@@ -74,7 +74,7 @@ export CHANNEL_DENSITY := 0.5
 export TAP_DISTANCE := 25
 
 # Power grid
-export PDN_M5_PITCH := 10.8
+export PDN_M5_PITCH := 5.4
 
 # Placement
 export PLACE_DENSITY := 0.62
