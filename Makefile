@@ -20,7 +20,7 @@ export RTL_FILES := rtl/topk_pkg.sv $(sort $(filter-out rtl/topk_pkg.sv,$(wildca
 SDC ?= constraints/func.sdc
 export SDC_FILE := $(SDC)
 
-STAGES := synth floorplan pins macros taps pdn gpl scan resize place cts grt drt fill final gds
+STAGES := synth floorplan pins macros taps pdn gpl scan resize place cts grt drt eco fill final gds
 .PHONY: all $(STAGES) views signoff floorplan-check gpl-check synth-units clean FORCE
 all: place
 
@@ -37,6 +37,7 @@ place: $(OUT)/3_place.odb
 cts: $(OUT)/4_cts.odb
 grt: $(OUT)/5_1_grt.odb
 drt: $(OUT)/5_2_drt.odb
+eco: $(OUT)/5_3_eco.odb
 fill: $(OUT)/5_3_fill.odb
 final: $(OUT)/6_final.odb
 gds: $(OUT)/6_final.gds
@@ -184,12 +185,21 @@ $(OUT)/5_2_drt.odb: $(STAMPS)/drt
 	$(call run_stage,5_2_drt,INPUT_DB=$(OUT)/5_1_grt.odb OUTPUT_DB=$@ REPORTS=$(REPORTS) $(OPENROAD_ROUTE) flow/drt.tcl)
 	$(call stage_image,route,$@)
 
+# Timing repair on the extracted layout, then detailed routing again
+$(STAMPS)/eco: $(OUT)/5_2_drt.odb FORCE
+	@$(STAMP) $@ $< $(SDC) flow/eco.tcl flow/area_report.tcl flow/load.tcl "=$(REPAIR_CORNERS)" \
+	  =$(ROUTING_LAYERS) =$(TRUNK_LAYERS) =$(ECO_SETUP_MARGIN) =$(ECO_HOLD_MARGIN) "=$(FAST_LIBS)"
+
+$(OUT)/5_3_eco.odb: $(STAMPS)/eco
+	$(call run_stage,5_3_eco,INPUT_DB=$(OUT)/5_2_drt.odb OUTPUT_DB=$@ OUTPUT_SPEF=$(OUT)/5_3_eco.spef \
+	  REPORTS=$(REPORTS) CORNERS="$(REPAIR_CORNERS)" $(OPENROAD_ROUTE) flow/eco.tcl)
+
 # Filler cells
-$(STAMPS)/fill: $(OUT)/5_2_drt.odb FORCE
+$(STAMPS)/fill: $(OUT)/5_3_eco.odb FORCE
 	@$(STAMP) $@ $< flow/fill.tcl flow/load.tcl "=$(FILL_CELLS)"
 
 $(OUT)/5_3_fill.odb: $(STAMPS)/fill
-	$(call run_stage,5_3_fill,INPUT_DB=$(OUT)/5_2_drt.odb OUTPUT_DB=$@ $(OPENROAD) flow/fill.tcl)
+	$(call run_stage,5_3_fill,INPUT_DB=$(OUT)/5_3_eco.odb OUTPUT_DB=$@ $(OPENROAD) flow/fill.tcl)
 
 # Final database, DEF and netlist
 $(STAMPS)/final: $(OUT)/5_3_fill.odb FORCE

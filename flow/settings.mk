@@ -113,6 +113,13 @@ export TRUNK_LAYERS := M6-M7
 # to M4 and M5 with no overflow, leaving the crowded pin layers to the detailed router.
 export LAYER_ADJUSTMENTS := M2 0.5 M3 0.4 M4 0.2 M5 0.2 M6 0.1 M7 0.1
 
+# Post-route repair
+# Routing the whole block again after repair moved hold by up to 10 ps (run 09's
+# layout: -5.3 ps left from a 5 ps margin), so the repair on the extracted layout
+# keeps that on top of the 5 ps kept for flat timing at the top.
+export ECO_SETUP_MARGIN := 15
+export ECO_HOLD_MARGIN := 15
+
 # Fill and GDS
 # Fillers of each threshold voltage, since a row takes the implant of its neighbours.
 export FILL_CELLS := $(foreach vt,$(VTS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
