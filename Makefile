@@ -257,7 +257,7 @@ $(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.spef: $(OUT)/6_final.odb $(VIEWS)/
 $(REPORTS)/final_clock_%.rpt: $(VIEWS)/$(DESIGN)_%.spef flow/clock_report.tcl flow/clock_procs.tcl
 	$(call run_stage,final_clock_$*,INPUT_DB=$(OUT)/6_final.odb CORNERS=$* SPEF=$< REPORT=$@ $(OPENROAD) flow/clock_report.tcl)
 
-# Sign-off from a clean build, then the project's own checks
+# Sign-off from a clean build, recorded in runs/signoff.csv, then the project's own checks
 # SIGNOFF_CHECKS names make targets that run the scripts under scripts/. Each runs
 # even when an earlier one fails, and the target fails if any did.
 SIGNOFF_CHECKS ?= floorplan-check
@@ -269,7 +269,7 @@ signoff:
 	$(MAKE) clean
 	$(MAKE) gds views
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --record || status=1; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
