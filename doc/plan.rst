@@ -810,16 +810,23 @@ workload.
    * - M3, M4
      - Signals. M4 carries the register-file pins and the stream pins
    * - M5
-     - Signals, and a VDD and VSS pair of 0.12 um straps every 10.8 um that lift the rails to M8 through stacked vias (about 4% of the M5 tracks)
+     - Signals, and a VDD and VSS pair of 0.12 um straps every 5.4 um that lift the rails to M8 through stacked vias (about 5% of the M5 tracks)
    * - M6, M7
      - Signals and the clock trunk. No core straps, because they would take tracks from the 512-bit buses
    * - M5 to M7 over each macro
-     - Each register file has a grid of its own (M5 every 2.16 um, M6 every 5.4 um, M7 every 3.0 um) from its M4 pins to M8. Signals cross the macros between these straps
+     - Each register file has a grid of its own (M5 every 0.54 um, M6 and M7 every 1.6 um) from its M4 pins to M8, with a 2.5 um grid halo above and below. Signals cross the macros between these straps
    * - M8, M9
-     - Power only, with the block's power pins on M9. A 1.6 um strap of each net every 10 um, VDD at 25 + 10k um from the die's corner and VSS halfway between, so each 16 um pad covers a strap of its own net at its centre
+     - Power only, with the block's power pins on M9. Straps of 2.0 um with 1.0 um spacing, the widest and closest that the rules allow, so each net repeats every 6 um. VDD is centred at 24 + 6k um from the die's corner, so every pad of either rail covers three whole straps of its own net (two at the VSS pads at x = 150 um)
 
-The IR check is fed at points every 4 um along each M9 strap that passes under
-a pad of its net, and the flow fails if a pad has no such strap.
+The IR check is fed at points every 2 um along each M9 strap of the pad's net
+whose whole width lies under the pad, and the flow fails if a pad has no such
+strap.
+
+The grid was sized on the drop along the main current path. In run 09, with
+1.6 um straps every 10 um and M5 every 10.8 um, most of the drop sat in the M8
+and M9 mesh, where a single strap under each pad took the whole bump current,
+and in the register files' own grids. The wide mesh alone left the cells' rails
+between M5 straps as the largest term, which the 5.4 um M5 pitch halved.
 
 The static drop limit is 3% per rail at 1.25 times the virus power. Static
 drop is linear in current, so at the virus power itself the limit is 3 / 1.25
@@ -836,11 +843,15 @@ core, then down the east side and west along the middle, about 160 um of
 wire, to the H-tree root buffer at the core centre. A buffer at the bend
 would cost more delay than the wide upper-layer wire that it splits. The root
 drives one buffer at the quarter point on each side, and each of these
-drives the taps at its two quadrant centres. Each quadrant has a tap buffer
-for each kind of sink: free registers, clock gates, the ingress slice and the
-egress slice. A clock gate with more than 100 sinks gets a tap of its own.
-The trunk, H-tree and tap buffers are ``BUFx16f`` in SLVT, placed by the flow
-and fixed, and the trunk and H-tree nets are routed on M6 and M7 at double
+drives the quadrant buffers at its two quadrant centres. Each quadrant buffer
+drives at most six tap buffers, so every tap sits at the same depth however
+many taps its quadrant has. Each quadrant has a tap buffer for its free
+registers, its ingress slice and its egress slice, one for each group of up
+to eight small clock gates, and one for each clock gate with more than 100
+sinks. The tree builder moves each clock gate to the centre of its registers,
+so a gate is counted in the quadrant, and grouped with the gates, nearest to
+that centre. The trunk, H-tree, quadrant and tap buffers are ``BUFx16f`` in
+SLVT, placed by the flow and fixed, and the trunk and H-tree nets are routed on M6 and M7 at double
 width and double spacing. Because the ingress and egress slices have taps of
 their own, their port registers land near the mean arrival (R11).
 
@@ -850,14 +861,19 @@ within 40 um. Listing the gated nets gives each clock gate a tree of its own.
 The register-file clock pins (``rclk`` and ``wclk`` of all ten macros) are
 held off the clock while the tree is built, because the builder would
 otherwise give them a macro tree of their own, clocked well before the
-registers. Each macro then gets a ``BUFx8`` of its own, fed from the net that
-drives the nearest leaf buffer of its quadrant's register tree.
+registers. Each macro then gets a ``BUFx8`` of its own, fed one level above
+the nearest leaf buffer of its quadrant's register tree, since its 50 fF of
+clock pins make it slower than a leaf buffer.
 
 The builder balances each listed net alone, so branches with few sinks arrive
-early. The flow delays each early branch, a tap net or a gated net, by a
-chain of SLVT ``BUFx2`` (about 18 ps each) ahead of its tap buffer or clock
-gate, toward a target of 325 ps, in up to three rounds. Setup and hold are
-then repaired at both corners with a margin of 5 ps.
+early. The flow delays each early branch, a tap net, a gated net or a
+register file's buffer, by a chain of SLVT ``BUFx2`` (about 18 ps each)
+ahead of its tap buffer, clock gate or macro buffer, toward a target of 325
+ps, in up to three rounds. A port register of the ingress or egress slice
+that still arrives more than 25 ps ahead of the slices' mean gets a ``BUFx2``
+of its own ahead of its clock pin. Setup and hold are then repaired at both
+corners with a margin of 5 ps, and again on the routed layout with its
+extracted parasitics.
 
 Clock buffers and clock gates are SLVT, and the flow swaps every ``ICGx1`` to
 its SLVT twin. Flip-flops stay LVT or RVT, so the SLVT share stays under its
@@ -876,7 +892,7 @@ budgeted by segment:
      - Pin to core centre, about 160 um, corner and root buffers
      - 90
    * - H-tree
-     - Centre to four taps, about 82 um each, side and tap buffers
+     - Centre to four quadrant centres, about 82 um each, side, quadrant and tap buffers
      - 80
    * - Leaf tree
      - Tap to the clock pins, the tree builder's levels

@@ -110,7 +110,17 @@ fast corner. A dash means the stage did not produce the figure.
      - 107
      - 12,016.4
      - 82,782
+   * - 10 (tree rebuilt, names kept)
+     - 4
+     - final, sign-off slack, clocks, drc, rtl
+     - +1.6
+     - 0
+     - -3.6
+     - 0
+     - 23
+     - 11,591.4
+     - 76,831
 
 Each run has a record beside this table, named after its number (``r01_batch.rst``
-to ``r09_second_routed.rst``). The IR record is ``ir.rst``, and
-``signoff.csv`` holds the figures of the last whole sign-off run (run 09).
+to ``r10_tree_and_names.rst``). The IR record is ``ir.rst``, and
+``signoff.csv`` holds the figures of the last whole sign-off run.
