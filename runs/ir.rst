@@ -64,3 +64,58 @@ The power is the sign-off run's (101.01 mW at 0.7 V, SRAMs included). The estima
      - 8.669
      - ``heap.level7[1].regfile.macro``
      - (124.546, 16.08)
+
+Grid change, estimate on run 09's layout
+----------------------------------------
+
+The committed grid (M8 and M9 straps of 2.0 um with 1.0 um spacing, M5 straps
+every 5.4 um, register-file grids of M5 every 0.54 um and M6 and M7 every
+1.6 um) was built on run 09's final layout with its signal wires removed and
+solved with sign-off's resistance table, per-instance power (101.01 mW) and
+feed-point rule. The same estimate on run 09's own grid gave 48.55 and
+51.82 mV, against sign-off's 48.6 and 51.8 mV. These are estimates, not
+sign-off figures, and the layout is not the one that will be signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Source
+     - Worst drop (mV)
+     - Share of supply (%)
+     - Share at 1.25 x (%)
+     - Instance
+     - Location (um)
+   * - VDD
+     - estimate, design bumps
+     - 14.89
+     - 2.128
+     - 2.660
+     - ``clock_sram_9``
+     - (148.34, 97.47)
+   * - VSS
+     - estimate, design bumps
+     - 14.87
+     - 2.124
+     - 2.655
+     - ``clock_tap_se_egress``
+     - (150.77, 37.26)
+   * - VDD
+     - estimate, bumps shifted 25 um in x and y
+     - 12.33
+     - 1.761
+     - 2.201
+     - ``clock_sram_4``
+     - (173.72, 33.75)
+   * - VSS
+     - estimate, bumps shifted 25 um in x and y
+     - 24.17
+     - 3.453
+     - 4.316
+     - ``clock_tap_se_gate_38``
+     - (150.71, 37.26)
+
+With the bumps shifted, the VSS bumps lie only at y = 75 and 125 um, so
+nothing feeds VSS near the south band of register files. The mesh is at the
+rules' widest and closest already, so only the bump map could improve that
+case.
