@@ -95,6 +95,12 @@ for _, output_name, chain in chains:
     chain.append(source.pop(index))
     print(f"scan stitch: {output_name} ends on {chain[-1].getName()}")
 
+    # Give the other chain back the flop nearest its end, to keep the lengths equal
+    if source is not chain:
+        donor_x, donor_y = location(source[-1])
+        back = min(range(len(chain) - 1), key=lambda i: distance(chain[i], donor_x, donor_y))
+        source.insert(len(source) - 1, chain.pop(back))
+
 # Stitch each chain from its input port through QN to SI, ending on its output port
 tie_net = block.findNet("scan_tie_low")
 if tie_net is not None:
