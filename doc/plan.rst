@@ -909,29 +909,27 @@ budgeted by segment:
 
 The targets at the slow corner are an insertion delay of 350 ps or less and a
 skew of 80 ps or less, register-file clock pins included, with each port
-register within 30 ps of the mean arrival. One run measured the tree after
-clock-tree synthesis, with parasitics estimated from placement:
+register within 30 ps of the mean arrival. The project's clock report reads
+them on the final layout with sign-off's extracted parasitics. Run 11 gave:
 
 .. list-table::
    :header-rows: 1
 
-   * - ``core_clk`` after clock-tree synthesis (estimate)
+   * - ``core_clk`` on the final layout (run 11, clock report)
      - SS (ps)
      - FF (ps)
-   * - Insertion delay
-     - 244.2
-     - 150.3
+   * - Insertion delay, to the latest clock pin
+     - 326.2
+     - 223.8
    * - Skew
-     - 54.0
-     - 29.6
+     - 57.3
+     - 41.6
+   * - Register-file clock pins
+     - 294.8 to 310.3
+     - 192.0 to 202.4
    * - Farthest port register from the mean arrival
-     - 22.4
-     - 14.0
-
-These figures are estimates until they are read on the routed layout. The
-clock-tree run record gives the insertion by segment, and the project's clock
-script reads the skew and the port registers at each corner on the final
-layout with extracted parasitics.
+     - 29.4
+     - 16.0
 
 Timing budgets
 --------------

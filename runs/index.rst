@@ -120,7 +120,26 @@ fast corner. A dash means the stage did not produce the figure.
      - 23
      - 11,591.4
      - 76,831
+   * - 11 (make signoff, clean checkout)
+     - 4
+     - final, whole sign-off run
+     - +7.2
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 12,291.1
+     - 86,340
 
 Each run has a record beside this table, named after its number (``r01_batch.rst``
-to ``r10_tree_and_names.rst``). The IR record is ``ir.rst``, and
-``signoff.csv`` holds the figures of the last whole sign-off run.
+to ``r11_make_signoff.rst``). The IR record is ``ir.rst``, and
+``signoff.csv`` holds the figures of the last whole sign-off run (run 11).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``c5819ee``, the last commit that changed
+``rtl/``. Run 11 built it from a clean checkout through sign-off, where rtl,
+equiv, gatesim, bench, mutants and coverage pass and setup and hold are met,
+and none of its misses calls for an RTL change. An RTL change from here on
+needs a reason from a report, a review or a failing test.

@@ -119,3 +119,61 @@ With the bumps shifted, the VSS bumps lie only at y = 75 and 125 um, so
 nothing feeds VSS near the south band of register files. The mesh is at the
 rules' widest and closest already, so only the bump map could improve that
 case.
+
+6_final.odb, sign-off run of 2026-12-25 19:04 UTC, commit cb8298d with local changes
+------------------------------------------------------------------------------------
+
+This is run 11 (make signoff). The local change is the runs/signoff.csv that the same run wrote with --record. The power is the sign-off run's (101.02 mW at 0.7 V, SRAMs included). The estimates are OpenROAD's analyze_power_grid with the platform's layer resistances, fed at 16 um squares under the pads, and are not sign-off figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Source
+     - Worst drop (mV)
+     - Share of supply (%)
+     - Share at 1.25 x (%)
+     - Instance
+     - Location (um)
+   * - VDD
+     - sign-off
+     - 20.30
+     - 2.901
+     - 3.627
+     - ``clock_htree_ne_0``
+     - (148.068, 100.17)
+   * - VSS
+     - sign-off
+     - 17.70
+     - 2.530
+     - 3.163
+     - ``clock_htree_se_0``
+     - (150.768, 37.26)
+   * - VDD
+     - estimate, design bumps
+     - 19.74
+     - 2.820
+     - 3.524
+     - ``clock_htree_ne_0``
+     - (148.068, 100.17)
+   * - VSS
+     - estimate, design bumps
+     - 16.50
+     - 2.357
+     - 2.946
+     - ``clock_htree_se_0``
+     - (150.768, 37.26)
+   * - VDD
+     - estimate, bumps shifted 25 um in x and y
+     - 16.27
+     - 2.325
+     - 2.906
+     - ``clock_htree_ne_0``
+     - (148.068, 100.17)
+   * - VSS
+     - estimate, bumps shifted 25 um in x and y
+     - 24.65
+     - 3.521
+     - 4.401
+     - ``clock_htree_se_0``
+     - (150.768, 37.26)

@@ -11,22 +11,26 @@ register ring on its own clock. One engine is one flat ASAP7 block, `topk`,
 at 943 ps (1.06 GHz) at the slow corner, with ten register-file macros,
 memory BIST and an IEEE 1149.1 test access port.
 
-![Routed layout of run 09](runs/route.png)
+![Routed layout of run 11, after detailed routing](runs/route.png)
 
-The design is **not signed off**. Every unit is at full size in the RTL, the
-testbench passes all ten runs, and the flow takes the block from RTL to a
-routed GDS and hand-off views. The latest whole sign-off run (run 09) ended
-SIGNOFF FAIL on five items, each listed with its figure in `signoff/pending`:
-setup misses by 18.0 ps at SS and hold by 15.1 ps at FF, three scan-chain
-ends fall outside the port-register window, the grid's via stacks break one
-DRC rule (fixed in the flow since, not yet routed again), the static IR drop
-is 6.9% on VDD and 7.4% on VSS against 2.4% at 101 mW of virus power, and the
-rtl check can't pair the slot-state registers with the netlist. The
-project's clock report also fails on run 09's tree (390 ps of insertion, 138
-ps of skew), which is later than run 08's. Every other
-sign-off check passes, gate-level simulation, equivalence between the
-synthesized and final netlists, crossings, LVS and routing among them, and so
-do the project's scan flush, four-state reset check and cell-mix check.
+The design is **not signed off**. `make signoff` from a clean checkout (run
+11, commit `cb8298d`) takes the block from RTL to a routed GDS, the
+hand-off views and a whole sign-off run in the modes `func`, `shift` and
+`mbist` at SS, TT and FF. It ended SIGNOFF FAIL with three real misses, each
+in `signoff/pending` with its figure: the static IR drop is 2.90% on VDD and
+2.53% on VSS against 2.4% at 101.0 mW of virus power, one net after the
+post-route repair has 0.345 ns of slew against 0.32 ns on 42 of its loads,
+and three egress registers see 60.75 ps of clock slew against 60 ps at TT.
+Setup and hold are met in every mode and corner (+7.2 ps at SS, +8.6 ps at
+FF), and every other check passes, DRC, LVS, equivalence with the RTL and
+between netlists, gate-level simulation and crossings among them. The
+`slack`, `rtl` and `drc` checks of that run failed only because their pending
+rows, now removed, still stood.
+
+The RTL is frozen at commit `c5819ee`. The full pass of run 11 and the
+coverage of the testbench (99.7% of lines, 99.8% of branches, measured in
+every CI run) called for no further RTL change, so an RTL change from here on
+needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
@@ -36,22 +40,30 @@ so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| `core_clk` setup at SS 0.63 V 100 C, 5% OCV | 943 ps, slack 0 or more | -18.0 ps, 19 endpoints (sign-off) | 09 |
-| Hold at SS and FF | slack 0 or more | -15.1 ps at FF, 962 endpoints on scan links (sign-off) | 09 |
-| Clock skew, register-file clock pins included | 80 ps or less | 137.9 ps at SS (clock report); run 08 had 70.6 ps | 09, 08 |
-| Clock insertion delay | 350 ps or less | 390.3 ps at SS (clock report); run 08 had 292.6 ps | 09, 08 |
-| Port registers from the mean arrival | 30 ps (sign-off bar 47.15 ps) | 60.6 ps at SS, 3 scan-chain ends (sign-off) | 09 |
-| SLVT share of cells | 32% or less | 10.8% | 09 |
-| Static IR drop per rail, 1.25 x virus power | 3% (2.4% at 1.0 x) | 6.9% VDD, 7.4% VSS at 1.0 x, 101.0 mW (sign-off) | 09 |
-| Utilization, outline | 54%, 3:2 | 53.6%, 3:2 | 09 |
-| Ingress throughput, virus workload | 8,000 rows in 1,000 cycles | 8,000 (testbench) | 05, 09 |
-| Placed cells | about 50,000 | 65,447 at placement, 82,782 with the tree and hold buffers | 04, 09 |
-| DRC, LVS, routing | clean | 107 M6.W.2 markers; LVS and routing clean | 09 |
-| Mutants, coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 17 of 20; 99.7% lines, 99.8% branches | 05 |
+| `core_clk` setup at SS 0.63 V 100 C, 5% OCV | 943 ps, slack 0 or more | +7.2 ps (sign-off) | 11 |
+| Hold at SS, TT and FF | slack 0 or more | +8.6 ps at FF (sign-off) | 11 |
+| Clock skew, register-file clock pins included | 80 ps or less | 57.3 ps at SS (clock report), 53.8 ps (sign-off) | 11 |
+| Clock insertion delay | 350 ps or less | 326.2 ps at SS to the latest clock pin (clock report) | 11 |
+| Port registers from the mean arrival | 30 ps (sign-off bar 47.15 ps) | 29.4 ps at SS (clock report), 27.2 ps (sign-off) | 11 |
+| Clock pin slew at TT | 60 ps (sign-off) | 60.75 ps on 3 egress registers | 11 |
+| SLVT share of cells | 32% or less | 10.5% | 11 |
+| Static IR drop per rail, 1.25 x virus power | 3% (2.4% at 1.0 x) | 2.90% VDD, 2.53% VSS at 1.0 x, 101.0 mW (sign-off) | 11 |
+| Utilization, outline | 54%, 3:2 | 54.7%, 3:2 | 11 |
+| Ingress throughput, virus workload | 8,000 rows in 1,000 cycles | 8,000 (testbench) | 11 |
+| Placed cells | about 50,000 | 65,928 at placement, 86,340 with the tree, hold buffers and repair | 11 |
+| DRC, LVS, routing | clean | clean | 11 |
+| Mutants, coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 17 of 20; 99.7% lines, 99.8% branches | 11 |
 
 `BATCH` is 4. The first synthesis gave 64,698 cells at 4, 75,716 at 8 and
 108,703 at 16, so 4 is the size nearest the 50,000-cell estimate, and even
-there the block is about 30% larger than the estimate (run 01).
+there the block is about 30% larger than the estimate (run 01). With the
+tree, about 8,700 post-route hold buffers and repair, run 11 places 86,340
+cells. Nothing was cut or padded to approach the estimate.
+
+The IR drop with the bump grid shifted by half a pitch is estimated at
+2.33% on VDD and 3.52% on VSS on run 11's layout, because the shifted VSS
+bumps leave the south band of register files unfed (`runs/ir.rst`). This is
+an estimate and not a sign-off figure.
 
 ## Documents
 
@@ -77,8 +89,8 @@ The project needs these installed tools, used where they lie:
 
 `make ci` runs what CI runs, from the repository root with the installed
 tools. `.ci/run` installs the packages it uses and then calls it. It stops at
-the first failure. It took 1,234 s (about 21 minutes) in a fresh clone at the
-flow's six threads.
+the first failure. It took 1,039 s (about 17 minutes) in a fresh clone of
+commit `512cde6` with an empty HOME, at the flow's six threads.
 
 | Step | Command | What it shows |
 |---|---|---|
@@ -88,14 +100,13 @@ flow's six threads.
 | Floorplan | `make floorplan-check` | Utilization, the 3:2 outline, macro keep-outs and orientation, pin sides, signal layers up to M7, and the scan chains |
 
 `make signoff` rebuilds the design from a clean checkout to GDS and the
-hand-off views, runs `signoff run signoff/topk.toml`, and then the project's
-own checks (`make checks`): the scan flush through every chain, the
-four-state reset check, the clock report at each corner and mode, the SLVT
-share and final utilization, and the IR record. It takes hours, so it runs
-outside CI. What is not met yet is listed with its figure in
-`signoff/pending`. The sign-off runs recorded so far (runs 08 and 09) ran the
-flow's stages and `signoff run` directly, and `make signoff` has not yet been
-run end to end from a clean checkout.
+hand-off views, runs `signoff run signoff/topk.toml --record` (which writes
+`runs/signoff.csv`), and then the project's own checks: the floorplan and
+scan check, the scan flush through every chain, the four-state reset check,
+the clock report at each corner and mode, the SLVT share and final
+utilization, and the IR record. It took about 2.5 hours in run 11 (flow 103
+minutes, sign-off 35 minutes, then the checks), so it runs outside CI. What
+is not met yet is listed with its figure in `signoff/pending`.
 
 Build output goes to `build/`. Make it a link to a folder outside the
 checkout if you want to keep results between checkouts.
