@@ -75,8 +75,23 @@ Project's checks
 The floorplan check failed one item: the core chains held 957 to 959 flops,
 because a chain that took its end flop from a neighbour gave none back.
 Commit ``512cde6`` gives one back, and CI on that commit passes the item
-(958 to 959). The other checks are listed in the run table's note for this
-run.
+(958 to 959). The other checks passed:
+
+.. code-block:: text
+
+   SCAN FLUSH PASS   15424 flops in 17 chains flushed on 6_final.v
+   XCHECK PASS       rtl and netlist: 2016 core, 380 ring and 95 tap samples,
+                     0 unknown
+   CLOCK REPORT PASS SS func: core_clk insertion 326.2 ps, skew 57.3 ps, port
+                     registers within 29.4 ps (egress.m_axis_tdata[35])
+                     FF func: 223.8, 41.6 and 16.0 ps
+   CELL MIX PASS     SLVT 9039 of 86340 cells, 10.47%; utilization 54.70%;
+                     width to height 1.5000
+   IR RECORD DONE    estimate with the bumps shifted by 25 um: VDD 2.325%,
+                     VSS 3.521%
+
+The clock report reads no clock-pin slew limit in the SDC, so it only reports
+slew; sign-off's own clock slew item is the one that failed at TT.
 
 .. list-table::
    :header-rows: 1
