@@ -44,7 +44,19 @@ clone had no lock folder beside it.
 
 The slew misses are all loads of one net, ``net4548``, a placement repair
 ``BUFx10`` with 75 loads, after the repair stage routed the block again. The
-stage repairs hold and setup but not slew. The clock slew misses are three
+stage repairs hold and setup but not slew. A trial of the stage with
+``repair_design`` after the timing repair, on run 11's routed layout,
+stopped there:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin
+   'place2566/Y' and net 'net2566' at grid (130245, 88635): found route to 1
+   pins, expec[ted more]
+
+The resizer takes its parasitics from the restored global routes, a few of
+which don't reach every pin. That step needs placement-estimated parasitics,
+or the driver must be sized by script; neither has been tried yet. The clock slew misses are three
 egress slice registers at 60.75 ps against 60 ps at TT.
 
 The IR drop fell from 6.94% and 7.40% (run 09) to 2.90% and 2.53%, against
