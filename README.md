@@ -25,7 +25,12 @@ Setup and hold are met in every mode and corner (+7.2 ps at SS, +8.6 ps at
 FF), and every other check passes, DRC, LVS, equivalence with the RTL and
 between netlists, gate-level simulation and crossings among them. The
 `slack`, `rtl` and `drc` checks of that run failed only because their pending
-rows, now removed, still stood.
+rows, now removed, still stood. Of the project's own checks, the scan flush,
+the four-state reset check, the clock report, the cell mix and the IR record
+passed or reported, and the floorplan check failed one item (core scan
+chains of 957 to 959 flops). Commit `512cde6` fixes that item and passes it
+in CI, so a layout built from later commits differs from run 11's in its
+scan order, and no `make signoff` run has been made on it yet.
 
 The RTL is frozen at commit `c5819ee`. The full pass of run 11 and the
 coverage of the testbench (99.7% of lines, 99.8% of branches, measured in
