@@ -132,3 +132,15 @@ slew; sign-off's own clock slew item is the one that failed at TT.
    * - SLVT share
      - 10.8%
      - 10.5%
+
+Repeatability
+-------------
+
+A build of commit ``14e0d79`` in another fresh clone, started 20 minutes
+before run 11 with the same stage inputs and thread counts, gave a
+bit-identical placed database (``3_place.odb``) and the same tree figures at
+the clock tree stage (362.5 ps of insertion, 64.6 ps of skew), but a
+different clock-tree database, and global route then read -15.4 ps of setup
+against run 11's -17.5 ps. The flow therefore does not repeat exactly from
+the clock tree stage on, and figures after it can move by a few ps between
+builds of the same commit. The cause has not been looked for.
