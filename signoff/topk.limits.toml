@@ -106,3 +106,8 @@ load_ff = 5
 [[goal]]
 figure = "bench_virus_rows_per_kcycle"
 min = 8000
+
+# Outline, a 3:2 rectangle at 54% utilization of the final layout, from the cell area at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 27500
