@@ -77,9 +77,11 @@ foreach kind {registers gates large_gates ingress egress} {
     set sinks($corner,$kind) {}
   }
 }
+# Keep the slices as sorted names, since an odb handle's text is a memory address
 foreach kind {ingress egress} {
-  foreach inst [lsort -unique $slice($kind)] {
-    set in_slice([$inst getName]) $kind
+  set slice($kind) [lsort -unique [lmap inst $slice($kind) {$inst getName}]]
+  foreach name $slice($kind) {
+    set in_slice($name) $kind
   }
 }
 # The tree builder moves each clock gate to the center of its registers, so a gate
@@ -166,6 +168,60 @@ proc add_clock_buffer {name x y input} {
   return $output
 }
 
+# Find the mean point of a tap's sinks, at most CLOCK_SPREAD_RADIUS from the tap point
+proc sink_centre {iterms x y} {
+  global sink_point dbu
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    set name [[$iterm getInst] getName]
+    if { [info exists sink_point($name)] } {
+      lassign $sink_point($name) point_x point_y
+    } else {
+      lassign [[$iterm getInst] getLocation] point_x point_y
+    }
+    set sum_x [expr {$sum_x + $point_x / double($dbu)}]
+    set sum_y [expr {$sum_y + $point_y / double($dbu)}]
+  }
+  set dx [expr {$sum_x / [llength $iterms] - $x}]
+  set dy [expr {$sum_y / [llength $iterms] - $y}]
+  set distance [expr {hypot($dx, $dy)}]
+  set scale [expr {$distance > $::env(CLOCK_SPREAD_RADIUS) ? $::env(CLOCK_SPREAD_RADIUS) / $distance : 1.0}]
+  return [list [expr {$x + $dx * $scale}] [expr {$y + $dy * $scale}]]
+}
+
+# Keep a new tree buffer CLOCK_SPREAD_GAP from those already placed
+# A point too close moves on outward from the tap point, or east when it lies on it.
+proc spread_point {point x y taken_name} {
+  upvar $taken_name taken
+  lassign $point point_x point_y
+  set gap $::env(CLOCK_SPREAD_GAP)
+  for {set step 0} {$step < 100} {incr step} {
+    set clear 1
+    foreach other $taken {
+      lassign $other other_x other_y
+      if { abs($other_x - $point_x) < $gap && abs($other_y - $point_y) < $gap } {
+        set clear 0
+        break
+      }
+    }
+    if { $clear } {
+      break
+    }
+    set dx [expr {$point_x - $x}]
+    set dy [expr {$point_y - $y}]
+    set distance [expr {hypot($dx, $dy)}]
+    if { $distance < 0.01 } {
+      lassign {1.0 0.0 1.0} dx dy distance
+    }
+    set point_x [expr {$point_x + $gap / 2.0 * $dx / $distance}]
+    set point_y [expr {$point_y + $gap / 2.0 * $dy / $distance}]
+  }
+  lappend taken [list $point_x $point_y]
+  return [list $point_x $point_y]
+}
+set spread $::env(CLOCK_SPREAD_RADIUS)
+
 # Build the trunk from the northeast pin to the core center
 # It runs down the east side and then west along the middle, with one buffer at
 # the corner and the H-tree root at the center. A buffer at the bend would cost
@@ -214,17 +270,26 @@ foreach side {w e} sign {-1 1} {
       continue
     }
 
-    # Add the quadrant buffers, then the taps on them in turn
+    # Add the quadrant buffers on a ring around the tap point
+    # Run 11 stacked every quadrant and tap buffer of a quadrant at its tap point,
+    # and their current met on two rows there: 2.9% of static drop against 2.4%.
     set tap_count [expr {[llength $taps] / 2}]
     set quadrant_count [expr {($tap_count + $tap_fanout - 1) / $tap_fanout}]
     set quadrant_nets {}
+    set taken {}
     for {set i 0} {$i < $quadrant_count} {incr i} {
-      lappend quadrant_nets [add_clock_buffer clock_htree_${corner}_$i $side_x $tap_y $middle]
+      set angle [expr {2 * acos(-1) * ($i + 0.5) / $quadrant_count}]
+      set point [spread_point [list [expr {$side_x + $spread / 2 * cos($angle)}] \
+                                    [expr {$tap_y + $spread / 2 * sin($angle)}]] $side_x $tap_y taken]
+      lappend quadrant_nets [add_clock_buffer clock_htree_${corner}_$i {*}$point $middle]
     }
+
+    # Add the taps, each moved from the tap point toward its sinks
     set index 0
     foreach {name tap_sinks} $taps {
       set parent [lindex $quadrant_nets [expr {$index % $quadrant_count}]]
-      set tap [add_clock_buffer $name $side_x $tap_y $parent]
+      set point [spread_point [sink_centre $tap_sinks $side_x $tap_y] $side_x $tap_y taken]
+      set tap [add_clock_buffer $name {*}$point $parent]
       foreach iterm $tap_sinks {
         $iterm disconnect
         $iterm connect $tap
@@ -349,6 +414,52 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Upsize leaf drivers whose register clock pins see slow edges
+# Run 11's egress leaf gave three register clock pins 60.75 ps of slew at TT, against
+# 60 ps allowed. The bound is set at the slow corner on placement estimates.
+set driver_sizes(BUF) {BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
+set driver_sizes(ICG) {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+set upsized 0
+for {set round 1} {$round <= 3} {incr round} {
+  set changed 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || [$driver getBTerm] ne "NULL" } {
+      continue
+    }
+    set inst [$driver getInst]
+    if { [regexp {^clock_(trunk|htree)_} [$inst getName]] ||
+         ![regexp {^((BUF|ICG)x[0-9]+f?)_ASAP7_75t_SL$} [[$inst getMaster] getName] -> size kind] } {
+      continue
+    }
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] && [is_register [$iterm getInst]] } {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    set index [lsearch $driver_sizes($kind) $size]
+    if { $worst > $::env(CLOCK_PIN_SLEW) && $index >= 0 && $index < [llength $driver_sizes($kind)] - 1 } {
+      set bigger [lindex $driver_sizes($kind) [expr {$index + 1}]]_ASAP7_75t_SL
+      puts [format "cts: %s, %.1f ps at its registers, %s to %s" [$inst getName] $worst $size $bigger]
+      $inst swapMaster [$db findMaster $bigger]
+      incr changed
+    }
+  }
+  incr upsized $changed
+  if { !$changed } {
+    break
+  }
+  estimate_parasitics -placement
+}
+puts "cts: $upsized leaf drivers upsized"
+detailed_placement
+estimate_parasitics -placement
+
 # Balance every branch to one target latency
 # The tree builder balances each listed net alone, so branches of few sinks arrive
 # early. A chain of small buffers ahead of the tap buffer or the clock gate delays
@@ -409,8 +520,8 @@ for {set round 1} {$round <= 3} {incr round} {
 # ahead of the port registers' mean arrival, against 30 ps allowed.
 set port_pins {}
 foreach kind {ingress egress} {
-  foreach inst [lsort -unique $slice($kind)] {
-    lappend port_pins [$inst findITerm CLK]
+  foreach name $slice($kind) {
+    lappend port_pins [[$block findInst $name] findITerm CLK]
   }
 }
 set port_mean [branch_latency $port_pins]
@@ -450,6 +561,9 @@ global_connect
 set_dont_touch [get_cells $trunk_cells]
 set_dont_touch [get_nets $trunk_nets]
 
+# Order the scan chains by leaf clock net
+source flow/scan_order.tcl
+
 # Report the tree before repair
 set reports $::env(REPORTS)
 estimate_parasitics -placement
@@ -462,8 +576,9 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_pas
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40
 
 # Legalize and check
+# Mirroring is left out here: the tool breaks ties between nets of equal length by
+# memory address, so after the repair's new nets two runs flipped different cells.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 

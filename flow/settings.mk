@@ -78,6 +78,11 @@ export PDN_M5_PITCH := 5.4
 
 # Placement
 export PLACE_DENSITY := 0.62
+
+# Electrical repair, in percent of the Liberty limits
+export MAX_FANOUT := 32
+export SLEW_MARGIN := 20
+export CAP_MARGIN := 10
 export ROUTING_LAYERS := M2-M7
 export SCAN_CHAINS_CORE := 16
 
@@ -90,6 +95,8 @@ export CLOCK_WIRE_LAYER := M5
 export CLOCK_TRUNK_BUFFER := BUFx16f_ASAP7_75t_SL
 export CLOCK_GATE_TAP_SINKS := 100
 export CLOCK_TAP_FANOUT := 6
+export CLOCK_SPREAD_RADIUS := 12
+export CLOCK_SPREAD_GAP := 3
 export CLOCK_GATE_GROUP := 8
 export CLOCK_PORT_WINDOW := 25
 export CLOCK_SRAM_BUFFER := BUFx8_ASAP7_75t_SL
@@ -100,6 +107,8 @@ export CLOCK_CLUSTER_DIAMETER := 40
 export CLOCK_DELAY_BUFFER := BUFx2_ASAP7_75t_SL
 export CLOCK_TARGET_LATENCY := 325
 export CLOCK_DELAY_STEP := 18
+# Register clock pin slew at the slow corner on placement estimates, for 60 ps at TT
+export CLOCK_PIN_SLEW := 55
 export SETUP_MARGIN := 5
 # Hold inside a block reads a few ps worse in flat timing at the top, hence the margin.
 export HOLD_MARGIN := 5
@@ -114,11 +123,14 @@ export TRUNK_LAYERS := M6-M7
 export LAYER_ADJUSTMENTS := M2 0.5 M3 0.4 M4 0.2 M5 0.2 M6 0.1 M7 0.1
 
 # Post-route repair
-# Routing the whole block again after repair moved hold by up to 10 ps (run 09's
-# layout: -5.3 ps left from a 5 ps margin), so the repair on the extracted layout
-# keeps that on top of the 5 ps kept for flat timing at the top.
+# The hold margin is 6 ps for flat timing at the chip top, where hold inside a block
+# reads 4 to 6 ps worse than alone, and 4 ps for routing the block again. The
+# stage's own timer matched sign-off on run 11, and changed nets are now estimated
+# from placement rather than left without wires. Run 11 repaired to 15 ps, which
+# took 8,747 buffers, and kept 8.6 ps after routing.
 export ECO_SETUP_MARGIN := 15
-export ECO_HOLD_MARGIN := 15
+export ECO_HOLD_MARGIN := 10
+export ECO_SLEW_MARGIN := 10
 
 # Fill and GDS
 # Fillers of each threshold voltage, since a row takes the implant of its neighbours.
