@@ -24,9 +24,13 @@ foreach port {test_se test_mode} {
 # repair can add hold delay behind the inputs
 buffer_ports
 
-# Repair slew, capacitance and fanout
+# Repair slew, capacitance and fanout, with margins for routing
+# Run 11 left a repair buffer with 75 loads, whose routed slew reached 0.345 ns
+# against the 0.32 ns limit. A fanout bound splits such nets here, and the margins
+# leave room for routed wires.
+set_max_fanout $::env(MAX_FANOUT) [current_design]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 foreach {port value} $held {
   set_case_analysis $value [get_ports $port]
 }
