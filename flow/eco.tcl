@@ -37,8 +37,13 @@ proc report_slack {stage} {
     [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
 }
 
+# Estimate changed nets from placement
+# The resizer otherwise rebuilds a changed net from its restored global route, a
+# few of which reach only one pin (RSZ-0074). Extracted nets keep their SPEF.
+estimate_parasitics -placement
 extract_and_read $::env(OUTPUT_SPEF)
 report_slack before
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical_before.rpt
 
 # Note every cell's master
 foreach inst [$block getInsts] {
@@ -46,11 +51,11 @@ foreach inst [$block getInsts] {
 }
 set cells_before [llength [$block getInsts]]
 
-# Repair hold with a margin, then setup
-# Setup repair only sizes and swaps cells. Rebuffering needs a net's global route,
-# and a few restored routes do not reach every pin (RSZ-0074). A second hold pass
-# takes back what sizing cost. Repair routes its own nets globally, so it runs
-# outside the incremental window below, which would otherwise be closed early.
+# Repair slew and capacitance, then hold with a margin, setup, and hold again
+# Setup repair only sizes and swaps cells, and a second hold pass takes back what
+# sizing cost. Every change falls inside the incremental global route.
+global_route -start_incremental
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup swap vt_swap" \
   -repair_tns 100 -max_passes 10
@@ -59,7 +64,6 @@ global_connect
 
 # Legalize only new and resized cells
 # Every other cell is locked, so that its nets keep their global routes.
-global_route -start_incremental
 set locked {}
 set cells_resized 0
 foreach inst [$block getInsts] {
@@ -83,17 +87,15 @@ global_route -end_incremental -congestion_report_file $reports/eco_congestion.rp
 puts [format "eco: %d cells added to %d, %d resized" \
   [expr {[llength [$block getInsts]] - $cells_before}] $cells_before $cells_resized]
 
-# Remove every signal wire
-# With only the changed nets unrouted, the detailed router's first pass reported
-# over a million shorts against the kept wires. The whole block is routed again on
-# its guides instead, as in the routing stage.
+# Remove every signal wire and route the block again along the new guides
+# Routing only the changed nets, with the other wires kept, failed twice: on run
+# 10's layout the router's first pass reported over a million shorts, and on run
+# 11's it reported 2,457,406 and stopped on a broken net (runs/r12_closure.rst).
 foreach net [$block getNets] {
   if { [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
   }
 }
-
-# Route in detail along the new guides
 detailed_route -output_drc $reports/eco_drc.rpt -output_maze $reports/eco_maze.log \
   -drc_report_iter_step 5 -verbose 1
 
@@ -123,6 +125,7 @@ report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
   -fields {slew cap input_pins fanout} -digits 1 > $reports/eco_paths.rpt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
   -fields {slew cap input_pins fanout} -digits 1 > $reports/eco_hold_paths.rpt
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical.rpt
 
 # Report size and utilization
 set stage eco
