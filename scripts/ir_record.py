@@ -137,6 +137,23 @@ def bumps(net, width, height, shift):
     return points
 
 
+def power_group(instance, cell):
+    """The group of an instance in the power breakdown, by its cell and the stage that named it."""
+    if cell.startswith(("FILLER", "TAPCELL", "DECAP")):
+        return "fill and taps"
+    if cell.startswith("fakeregfile"):
+        return "register files"
+    if instance.startswith(("clock_", "clkbuf_", "clkload")) or cell.startswith("ICG"):
+        return "clock tree and gates"
+    if cell.startswith(("DFF", "SDF", "DHL", "DLL")):
+        return "registers"
+    if instance.startswith("hold"):
+        return "hold buffers"
+    if cell.startswith(("BUF", "INV", "HB")) and not instance.startswith("_"):
+        return "repair buffers"
+    return "logic"
+
+
 def nominal_voltage(corner):
     path = PLATFORM / f"lib/NLDM/asap7sc7p5t_SEQ_RVT_{corner}_nldm_220123.lib"
     if not path.exists():
@@ -179,14 +196,20 @@ def main():
     lines = []
     total = 0.0
     drawing = set()
+    groups = {}
     with open(instances) as stream:
         for row in csv.DictReader(stream, delimiter="\t"):
             watts = float(row["total_w"]) + macro_mw.get(row["cell"], 0.0) / 1e3
             total += watts
+            group = groups.setdefault(power_group(row["instance"], row["cell"]), [0, 0.0])
+            group[0] += 1
+            group[1] += watts
             lines.append(f"set {{power({row['instance']})}} {watts!r}")
             if watts > 0:
                 drawing.add(row["instance"])
     (folder / "powers.tcl").write_text("\n".join(lines) + "\n")
+    for group, (count, watts) in sorted(groups.items(), key=lambda item: -item[1][1]):
+        print(f"ir record: {group}, {count} instances, {1e3 * watts:.2f} mW")
     print(f"ir record: {len(lines)} instances, {1e3 * total:.2f} mW with {', '.join(f'{master} {milliwatts} mW' for master, milliwatts in macro_mw.items())}")
 
     # Write the feed points, at the design's bumps and shifted by half a pitch
@@ -261,6 +284,11 @@ def main():
     for net, source, millivolts, share, instance, x, y in rows:
         entry += [f"   * - {net}", f"     - {source}", f"     - {millivolts:.2f}", f"     - {share:.3f}",
                   f"     - {1.25 * share:.3f}", f"     - ``{instance}``", f"     - ({x:g}, {y:g})"]
+    entry += ["", "Power by group, from the sign-off run's instances (the register files with their added figure):", "",
+              ".. list-table::", "   :header-rows: 1", "",
+              "   * - Group", "     - Instances", "     - Power (mW)", "     - Share (%)"]
+    for group, (count, watts) in sorted(groups.items(), key=lambda item: -item[1][1]):
+        entry += [f"   * - {group}", f"     - {count:,}", f"     - {1e3 * watts:.2f}", f"     - {100 * watts / total:.1f}"]
     record = Path(arguments.record)
     if not record.exists():
         record.write_text("IR drop record\n==============\n\n"
