@@ -1,0 +1,573 @@
+Sawfly-TOPK integration
+=======================
+
+The accelerator carries sixteen ``topk`` engines, one behind each column-scan
+pipe. Each engine is one flat ASAP7 hard block with ten register-file macros,
+its own power grid on M8 and M9 and its own clock tree, which starts at a pin
+on the northeast corner where the chip's clock spine ends. You place it from
+its LEF abstract, feed it from the chip's bump grid and time it from its
+Liberty views. What is seen at the ports and registers is specified in
+"Sawfly-TOPK interface".
+
+The figures in this guide come from run 11 ("Run 11: make signoff from a
+clean checkout"), the latest full run, and each table names its source. Run
+11 is not signed off, and its open items are listed under Status.
+
+Outline
+-------
+
+Place every engine unrotated (R0). The pin edges, the clock corner and the
+bump alignment below are given, and were analysed, for that orientation
+only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 11
+     - Source
+   * - Die width
+     - 201.690 um
+     - LEF abstract
+   * - Die height
+     - 134.460 um
+     - LEF abstract
+   * - Die area
+     - 27,119.2 um2
+     - Sign-off
+   * - Core, inside a margin of 2.16 um
+     - 197.370 x 130.140 um
+     - Sign-off
+   * - Utilization of the core
+     - 54.7%
+     - Sign-off
+
+Pins
+~~~~
+
+Coordinates are from the block's lower-left corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 46 8 30
+
+   * - Edge
+     - Ports
+     - Layer
+     - Span in run 11's LEF abstract
+   * - West
+     - ``s_axis_*`` (579 pins, about 0.22 um apart), lane 0 at the south, handshake pins between lanes 3 and 4
+     - M4
+     - y = 2.99 to 131.44 um
+   * - East
+     - ``m_axis_*`` (579 pins), in the same order as the ingress
+     - M4
+     - y = 2.99 to 131.44 um
+   * - South
+     - ``ring_clk``, ``ring_rst_n``, ``ring_id``, ``ring_i_*``, ``ring_o_*``
+     - M5
+     - x = 68.70 to 112.86 um
+   * - North, west half
+     - ``tap_*``, ``test_mode``, ``test_se``, ``test_si``, ``test_so``
+     - M5
+     - x = 2.99 to 97.84 um
+   * - North, east corner
+     - ``core_clk``
+     - M7
+     - x = 198.67 um
+   * - North, east corner
+     - ``core_rst_n``
+     - M5
+     - x = 197.68 um
+   * - Whole block
+     - ``VDD`` (33 straps) and ``VSS`` (32 straps), 2.0 um wide, VDD centred at x = 6 + 6k um and VSS at x = 9 + 6k um
+     - M9
+     - y = 2.151 to 132.309 um
+
+Layers
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Layer
+     - Use in the block
+     - Top level over the block
+   * - M1, M2
+     - Cell pins, followpin rails and signals on M2
+     - Nothing
+   * - M3 to M7
+     - Signals, the stream pins on M4, power straps every 5.4 um on M5, the register files' own grids on M5 to M7, the clock trunk on M6 and M7
+     - Nothing
+   * - M8, M9
+     - Power mesh, with the ``VDD`` and ``VSS`` pins on M9
+     - Nothing
+   * - V9, Pad
+     - Not used
+     - Bump pads at the positions below, landing on the M9 pins
+
+The LEF abstract blocks M1 to M9 over the whole outline. Route chip signals
+around the engines, in the space that the bump grid leaves between them.
+
+Bump grid
+---------
+
+The block's grid was designed for 16 um bumps on a 50 um pitch for each rail,
+at the offsets below. Place each engine so that a chip VDD bump lies 25 um
+east and 25 um north of its lower-left corner. With the chip's VSS bumps
+25 um east and north of its VDD bumps, every bump then falls as in the
+table. Each pad covers three whole M9 straps of its own net (two at the
+VSS pads at x = 150 um), and sign-off feeds the grid where a pad covers a
+strap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Bump centres from the lower-left corner (um)
+     - Bumps on the block
+   * - VDD
+     - (25 + 50i, 25 + 50j), at x = 25, 75, 125, 175 and y = 25, 75, 125
+     - 12
+   * - VSS
+     - (50 + 50i, 50 + 50j), at x = 50, 100, 150 and y = 50, 100
+     - 6
+
+Because every engine origin must sit on a multiple of 50 um, the closest
+step between engines is 250 um east to west and 150 um north to south, which
+leaves 48.31 um and 15.54 um between neighbouring outlines.
+
+Off this alignment the drop changes. Only a shift of half a pitch (25 um in x
+and y) has been analysed, as an estimate with OpenROAD's power-grid
+analysis. With that shift the VSS bumps lie only at y = 75 and 125 um, so
+nothing feeds VSS near the south band of register files.
+
+.. list-table:: Worst static drop at the virus power, run 11
+   :header-rows: 1
+
+   * - Rail
+     - Aligned, sign-off
+     - Aligned, estimate
+     - Shifted 25 um, estimate
+     - Worst point in all three
+   * - VDD
+     - 2.90% (20.3 mV)
+     - 2.82% (19.74 mV)
+     - 2.33% (16.27 mV)
+     - ``clock_htree_ne_0`` at (148.068, 100.17) um
+   * - VSS
+     - 2.53% (17.7 mV)
+     - 2.36% (16.50 mV)
+     - 3.52% (24.65 mV)
+     - ``clock_htree_se_0`` at (150.768, 37.26) um
+
+Power and IR drop
+-----------------
+
+The limit is a static drop of 3% per rail at 1.25 times the virus power,
+which is 2.4% at the virus power itself. Sign-off measures the power from
+the testbench's virus workload over 1,000 core cycles at the typical corner
+(0.7 V).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 11
+     - Source
+   * - Virus power, TT 0.7 V
+     - 101.0 mW
+     - Sign-off
+   * - Virus power at 1.25 x
+     - 126.3 mW
+     - Scaled from sign-off
+   * - Worst drop, VDD, at 1.0 x
+     - 2.90% (20.3 mV)
+     - Sign-off
+   * - Worst drop, VSS, at 1.0 x
+     - 2.53% (17.7 mV)
+     - Sign-off
+   * - Worst drop, VDD, at 1.25 x
+     - 3.63%
+     - Scaled from sign-off
+   * - Worst drop, VSS, at 1.25 x
+     - 3.16%
+     - Scaled from sign-off
+
+Sign-off solves the block's grid with ideal supplies at the bump feed
+points. The drop in the bumps, the package and any chip-level grid above the
+block is not included and adds to the block's own drop, so the chip's IR
+budget must be shared out between the chip and the block. In run 11 the
+block alone takes more than the whole limit.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period in func and mbist
+     - Period in shift
+   * - ``core_clk``
+     - M7, north edge at the northeast corner
+     - 943 ps
+     - 10 ns
+   * - ``ring_clk``
+     - M5, south edge
+     - 5 ns
+     - 10 ns
+   * - ``tap_tck``
+     - M5, north edge at the northwest corner
+     - 20 ns
+     - 20 ns
+
+The three clocks are asynchronous to each other. Only ``core_clk`` must be
+balanced with the neighbours on the spine, and the targets are an insertion
+delay of 350 ps or less and a skew of 80 ps or less at the slow corner. The
+Liberty views carry the tree as clock-tree-path arcs on each clock pin.
+
+The clock report gives the late rising arrival under the SDC's 5% derate.
+Sign-off gives the midpoint of the early and late arrivals, which is also
+the mean arrival that the port budgets count from. Sign-off's register
+figures leave out the register-file clock pins. The clock report covers the slow
+and fast corners only.
+
+.. list-table:: ``core_clk`` tree, run 11 (ps)
+   :header-rows: 1
+   :widths: 40 12 12 12 24
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+     - Source
+   * - Insertion delay to the latest clock pin
+     - 326.2
+     -
+     - 223.8
+     - Clock report
+   * - Earliest clock pin
+     - 268.9
+     -
+     - 182.2
+     - Clock report
+   * - Mean arrival
+     - 298.3
+     -
+     - 198.1
+     - Clock report
+   * - Skew
+     - 57.3
+     -
+     - 41.6
+     - Clock report
+   * - Register-file clock pins
+     - 294.8 to 310.3
+     -
+     - 192.0 to 202.4
+     - Clock report
+   * - Port register farthest from the mean
+     - 29.4
+     -
+     - 18.3
+     - Clock report
+   * - Registers, earliest to latest
+     - 248.5 to 302.3
+     - 196.1 to 239.0
+     - 169.2 to 207.8
+     - Sign-off
+   * - Mean arrival at the registers
+     - 275.7
+     - 215.5
+     - 184.1
+     - Sign-off
+   * - Skew between registers
+     - 53.8
+     - 42.8
+     - 38.6
+     - Sign-off
+   * - Port register farthest from the mean
+     - 27.2
+     - 19.4
+     - 16.7
+     - Sign-off
+   * - Worst clock-pin slew
+     -
+     - 60.75 (limit 60)
+     -
+     - Sign-off
+
+.. list-table:: Mean arrival of the slow clocks, run 11, sign-off (ps)
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``ring_clk``
+     - 67.5
+     - 49.8
+     - 40.5
+   * - ``tap_tck``
+     - 115.2
+     - 81.3
+     - 63.4
+
+Port budgets
+------------
+
+A budget is the part of the cycle that the logic outside the block may take.
+It counts from the clock edge at the mean arrival of the block's registers,
+for inputs and outputs alike. Every minimum is 0, so the block meets hold
+against a neighbour with no delay. The constraints drive every input with a
+``BUFx2_ASAP7_75t_R``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 14 16 18
+
+   * - Interface
+     - Ports
+     - Clock
+     - Budget outside
+     - Load on outputs
+   * - Ingress
+     - ``s_axis_tdata``, ``s_axis_tkeep``, ``s_axis_tvalid``, ``s_axis_tlast`` in, ``s_axis_tready`` out
+     - ``core_clk``
+     - 380 ps
+     - 5 fF
+   * - Egress
+     - ``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tvalid``, ``m_axis_tlast`` out, ``m_axis_tready`` in
+     - ``core_clk``
+     - 470 ps
+     - 15 fF
+   * - Register ring
+     - ``ring_i_*`` and ``ring_id`` in, ``ring_o_*`` out
+     - ``ring_clk``
+     - 2.5 ns
+     - 5 fF
+   * - Test access port
+     - ``tap_tms``, ``tap_tdi`` in, ``tap_tdo`` out
+     - ``tap_tck``
+     - 5 ns
+     - 5 fF
+   * - Scan
+     - ``test_si[15:0]``, ``test_so[15:0]``
+     - ``core_clk``
+     - 3 ns in shift, 470 ps in func and mbist
+     - 5 fF
+   * - Scan
+     - ``test_si[16]``, ``test_so[16]``
+     - ``ring_clk``
+     - 3 ns in shift, 470 ps in func and mbist
+     - 5 fF
+   * - Resets
+     - ``core_rst_n``, ``ring_rst_n``, ``tap_trst_n``
+     - Own clock
+     - One period of its own clock, no hold check
+     -
+   * - Mode pins
+     - ``test_mode``, ``test_se``
+     - None
+     - Static in each mode
+     -
+
+``s_axis_tready`` and ``m_axis_tvalid`` are driven from flip-flops, and
+``m_axis_tready`` goes only into a flip-flop. Strap ``ring_id`` to the
+engine's node number on the ring.
+
+Resets
+------
+
+Each clock domain has its own active-low reset, and you can assert the
+three alone or together, in any order. Hold each one low for at least its
+minimum, counted in cycles of its own clock while that clock runs. The
+reset inputs are asynchronous, because ``core_rst_n`` and ``ring_rst_n`` end
+on synchronizers and ``tap_trst_n`` clears the TAP directly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Reset
+     - Minimum length
+     - After release
+   * - ``core_rst_n``
+     - 40 ``core_clk`` cycles
+     - The engine is IDLE and ``s_axis_tready`` stays low until a START arrives over the ring
+   * - ``ring_rst_n``
+     - 8 ``ring_clk`` cycles
+     - The ring station serves frames at most four ``ring_clk`` cycles after the pin rises
+   * - ``tap_trst_n``
+     - 2 ``tap_tck`` cycles, with ``tap_tms`` high while it rises
+     - The TAP is in Test-Logic-Reset with IDCODE selected
+
+At power-up, start all three clocks, hold all three resets for at least
+their minimum and release them in any order, with ``test_mode`` and
+``test_se`` at 0. ``s_axis_tready`` and ``m_axis_tvalid`` fall within six
+``core_clk`` edges of ``core_rst_n`` falling, and a beat taken in that time
+is discarded.
+
+Test
+----
+
+The mode is set by the two test pins alone. Hold them steady within a mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 64
+
+   * - Mode
+     - ``test_mode``
+     - ``test_se``
+     - Use
+   * - ``func``
+     - 0
+     - 0
+     - Normal operation. MBIST can't start
+   * - ``shift``
+     - 1
+     - 1
+     - Scan shift at 100 MHz on ``core_clk`` and ``ring_clk``, with every clock gate open
+   * - ``mbist``
+     - 1
+     - 0
+     - MBIST at speed on ``core_clk``, controlled through the TAP. Ingress stays closed and START is refused
+
+Scan chains
+~~~~~~~~~~~
+
+The flow stitches the chains by placement, so their order and lengths can
+change from one build to the next. The TAP flip-flops are not scanned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Scan in
+     - Scan out
+     - Clock
+     - Flip-flops in run 11 (scan flush)
+   * - 0 to 15
+     - ``test_si[15:0]``
+     - ``test_so[15:0]``
+     - ``core_clk``
+     - 957 to 959 each
+   * - 16
+     - ``test_si[16]``
+     - ``test_so[16]``
+     - ``ring_clk``
+     - 83
+   * - All
+     -
+     -
+     -
+     - 15,424
+
+A chain may invert between its scan input and output, and the netlist shows
+which do. In run 11 every chain but chain 13 inverts. In builds after run 11
+every core chain holds 958 or 959 flip-flops.
+
+MBIST through the TAP
+~~~~~~~~~~~~~~~~~~~~~
+
+MBIST runs March C- on all ten register files in parallel, in 1,411
+``core_clk`` cycles. Data registers shift least significant bit first, and
+``tap_tdo`` changes on the falling edge of ``tap_tck``.
+
+1. Set ``test_mode`` to 1 and ``test_se`` to 0, with ``core_clk`` running at
+   943 ps and ``core_rst_n`` high.
+2. Reset the TAP with ``tap_trst_n``. IDCODE then reads 32'h1544_B001.
+3. Load the instruction MBIST_CTRL (4'b1000) and shift 8'h01 through the data
+   register, which sets START. The run is requested at Update-DR.
+4. Load MBIST_STATUS (4'b1001) and shift its 16 bits until DONE (bit 0) is 1
+   and BUSY (bit 12) is 0.
+5. Read PASS (bit 1). On a failure, bits 11 to 2 give one FAIL bit a macro,
+   numbered as in "Sawfly-TOPK interface", Memory BIST. ABORTED (bit 13)
+   means that the request was withdrawn because the core was in reset or
+   ``test_mode`` was 0.
+6. Return ``test_mode`` to 0 before the next query. MBIST overwrites the
+   heap.
+
+To check the failure path, set INJECT (bit 1) beside START in step 3 and put
+a macro number in bits 5 to 2. That macro then fails and its FAIL bit is
+set.
+
+Estimates
+---------
+
+The register files come with a typical timing view only. The constraints
+derate it by 10% each way (0.90 early, 1.10 late) at every corner. These
+figures rest on that view, or on the register files' power model, and are
+therefore estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Figure
+     - Basis
+   * - Setup and hold slack of every path that starts or ends at a register file, including the heap stages, and the register files' minimum period
+     - Typical-only timing view with the 10% derate
+   * - Register-file clock-pin arrivals, and the tree balanced to them
+     - Pin loads from the typical view at every corner
+   * - Virus power and both static drops
+     - The register files' power from their Liberty and the specification's 2.0 mW a macro
+   * - Drop with the bump grid shifted
+     - OpenROAD's power-grid analysis, not sign-off
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the final layout into
+``build/topk/views/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - File
+     - Contents
+   * - ``topk.gds``
+     - The final layout with its standard cells. The ten register-file cells are empty, because the kit gives the register files as abstracts only, so their layout must be merged at chip assembly
+   * - ``topk.v``
+     - The final netlist, with the clock tree, scan chains and repair buffers, and without tap and fill cells
+   * - ``topk.lef``
+     - The LEF abstract: outline, signal pins, ``VDD`` and ``VSS`` pins on M9, and M1 to M9 blocked over the whole outline
+   * - ``topk_slow.lib``
+     - Liberty model at SS, 0.63 V, 100 C, in functional mode
+   * - ``topk_fast.lib``
+     - Liberty model at FF, 0.77 V, 0 C, in functional mode
+   * - ``topk_slow.spef``, ``topk_fast.spef``
+     - Parasitics of the final layout for each corner. The kit has one set of extraction rules, so the two hold the same values
+   * - ``sdc/func.sdc``, ``sdc/shift.sdc``, ``sdc/mbist.sdc``
+     - One stand-alone SDC for each mode, with the clocks, case analysis, port budgets and exceptions of that mode, reading no other file
+
+Each Liberty model is written in an OpenROAD session of its own, from the
+final layout, its extracted parasitics and the functional SDC with the
+driving cells removed. A driving cell on the clock pin would otherwise be
+counted into every arc of the model.
+
+Status
+------
+
+Run 11 is not signed off. These open items bear on integration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run 11
+     - Limit
+   * - Static drop at the virus power
+     - 2.90% on VDD, 2.53% on VSS
+     - 2.4%
+   * - Clock-pin slew at TT, on 3 egress registers
+     - 60.75 ps
+     - 60 ps
+   * - Signal slew at SS, on 42 loads of one repair buffer
+     - 0.345 ns
+     - 0.32 ns

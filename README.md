@@ -76,6 +76,7 @@ an estimate and not a sign-off figure.
 |---|---|
 | [doc/interface.rst](doc/interface.rst) | Ports, streams, ring registers, TAP, MBIST, resets and where requests meet |
 | [doc/plan.rst](doc/plan.rst) | The specification: heap algorithm, pipeline, clocking, modes, floorplan, clock tree and budgets |
+| [doc/integration.rst](doc/integration.rst) | Outline, pins, layers, bump alignment, power, clock insertion, port budgets, resets, test access and hand-off views for the chip |
 | [doc/design_review.rst](doc/design_review.rst) | Review findings, their fixes and the tests that cover them |
 | [runs/index.rst](runs/index.rst) | Table of flow runs and a record of each run that decided something |
 | [signoff/pending](signoff/pending) | Every sign-off item that is not met yet, with its figure |
