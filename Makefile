@@ -223,23 +223,33 @@ $(OUT)/6_final.gds: $(OUT)/6_final.def $(OUT)/klayout.lyt
 	  -rd tech_file=$(OUT)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
 
 # Hand-off views: LEF abstract, Liberty and SPEF per corner, netlist and SDC by mode
+# Each view is content-stamped like the flow stages, so a view is made again when
+# the content of its inputs changes, not their dates.
 VIEWS := $(OUT)/views
 VIEW_CORNERS := slow fast
-views: $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef) \
-  $(VIEWS)/$(DESIGN).v $(VIEWS)/sdc/func.sdc $(foreach corner,$(VIEW_CORNERS),$(REPORTS)/final_clock_$(corner).rpt)
+VIEW_MODES := func shift mbist
+VIEW_FILES = $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS)/sdc/$(mode).sdc)
+.PHONY: manifest update-views
+.PRECIOUS: $(STAMPS)/views_% $(STAMPS)/sdc_%
+views: $(VIEW_FILES) $(foreach corner,$(VIEW_CORNERS),$(REPORTS)/final_clock_$(corner).rpt)
 
-$(VIEWS)/$(DESIGN).lef: $(OUT)/6_final.odb flow/abstract.tcl
+$(OUT)/power_sources.toml: $(OUT)/2_5_pdn.odb
+
+# LEF abstract, with the supply pins moved to the bumps
+$(STAMPS)/abstract: $(OUT)/6_final.odb $(OUT)/power_sources.toml FORCE
+	@$(STAMP) $@ $(OUT)/6_final.odb $(OUT)/power_sources.toml $(OUT)/6_final.v flow/abstract.tcl flow/abstract.py \
+	  flow/load.tcl $(TOOL_VERSIONS) =$(BUMP_PITCH)
+
+$(VIEWS)/$(DESIGN).lef: $(STAMPS)/abstract
 	@mkdir -p $(VIEWS)
-	$(call run_stage,abstract,INPUT_DB=$< OUTPUT_LEF=$@ $(OPENROAD) flow/abstract.tcl)
+	$(call run_stage,abstract,INPUT_DB=$(OUT)/6_final.odb OUTPUT_LEF=$(OUT)/abstract_raw.lef $(OPENROAD) flow/abstract.tcl)
+	$(call run_stage,abstract_pins,python3 flow/abstract.py $(OUT)/abstract_raw.lef $(OUT)/power_sources.toml $(OUT)/6_final.v $@)
 
 $(VIEWS)/$(DESIGN).v: $(OUT)/6_final.v
 	@mkdir -p $(VIEWS)
 	cp $< $@
-
-# Copy the constraints of every mode
-$(VIEWS)/sdc/func.sdc: $(wildcard constraints/*.sdc)
-	@mkdir -p $(VIEWS)/sdc
-	cp constraints/*.sdc $(VIEWS)/sdc/
 
 # Drop the input drivers for the timing model, and fail if there is none to drop
 $(VIEWS)/model_sdc/func.sdc: $(wildcard constraints/*.sdc)
@@ -248,14 +258,54 @@ $(VIEWS)/model_sdc/func.sdc: $(wildcard constraints/*.sdc)
 	sed '/^set_driving_cell/d' constraints/topk.sdc > $(VIEWS)/model_sdc/topk.sdc
 	cp constraints/func.sdc $@
 
-$(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.spef: $(OUT)/6_final.odb $(VIEWS)/model_sdc/func.sdc flow/views.tcl
+# Liberty model and SPEF, each corner in a session of its own
+# With both corners loaded, the fast model would get the slow clock-to-output.
+$(STAMPS)/views_%: $(OUT)/6_final.odb $(VIEWS)/model_sdc/func.sdc FORCE
+	@$(STAMP) $@ $(OUT)/6_final.odb $(VIEWS)/model_sdc/func.sdc $(VIEWS)/model_sdc/topk.sdc flow/views.tcl flow/load.tcl \
+	  $(TOOL_VERSIONS) =$* "=$(SLOW_LIBS)" "=$(FAST_LIBS)" "=$(DONT_USE)"
+
+# The SPEF is written first in the same session, so it is listed as a product of the model.
+$(VIEWS)/$(DESIGN)_%.lib: $(STAMPS)/views_%
 	@mkdir -p $(VIEWS)
-	$(call run_stage,views_$*,INPUT_DB=$< CORNERS=$* VIEW_SDC=$(VIEWS)/model_sdc/func.sdc \
-	  OUTPUT_SPEF=$(VIEWS)/$(DESIGN)_$*.spef OUTPUT_LIB=$(VIEWS)/$(DESIGN)_$*.lib $(OPENROAD) flow/views.tcl)
+	$(call run_stage,views_$*,INPUT_DB=$(OUT)/6_final.odb CORNERS=$* VIEW_SDC=$(VIEWS)/model_sdc/func.sdc \
+	  OUTPUT_SPEF=$(VIEWS)/$(DESIGN)_$*.spef OUTPUT_LIB=$@ $(OPENROAD) flow/views.tcl)
+
+$(VIEWS)/$(DESIGN)_%.spef: $(VIEWS)/$(DESIGN)_%.lib ;
+
+# Hand-off SDC of each mode with its values resolved, then loaded alone with the netlist
+# The source constraints take the mean clock arrival from a helper of the sign-off
+# installation, which an integrator does not have.
+HANDOFF_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef)
+
+$(STAMPS)/sdc_%: $(OUT)/6_final.odb $(HANDOFF_SPEFS) FORCE
+	@$(STAMP) $@ $(OUT)/6_final.odb $(HANDOFF_SPEFS) constraints/topk.sdc constraints/$*.sdc /opt/signoff/sdc.tcl \
+	  flow/handoff_sdc.tcl flow/sdc_check.tcl flow/load.tcl $(TOOL_VERSIONS) "=$(SLOW_LIBS)" "=$(FAST_LIBS)"
+
+$(VIEWS)/sdc/%.sdc: $(STAMPS)/sdc_% $(VIEWS)/$(DESIGN).v
+	@mkdir -p $(VIEWS)/sdc
+	$(call run_stage,sdc_$*,INPUT_DB=$(OUT)/6_final.odb CORNERS="$(VIEW_CORNERS)" MODE=$* VIEWS=$(VIEWS) \
+	  OUTPUT_SDC=$@.new $(OPENROAD) flow/handoff_sdc.tcl)
+	$(call run_stage,sdc_check_$*,VIEWS=$(VIEWS) CHECK_SDC=$@.new $(OPENROAD) flow/sdc_check.tcl)
+	@if sed -n '/^sdc check: reading/,$$p' $(LOGS)/sdc_check_$*.log | grep -E '^\[(WARNING|ERROR)'; then \
+	  echo "sdc_check_$*: $@.new does not load cleanly"; exit 1; fi
+	mv $@.new $@
 
 # Clock figures on the extracted layout
 $(REPORTS)/final_clock_%.rpt: $(VIEWS)/$(DESIGN)_%.spef flow/clock_report.tcl flow/clock_procs.tcl
 	$(call run_stage,final_clock_$*,INPUT_DB=$(OUT)/6_final.odb CORNERS=$* SPEF=$< REPORT=$@ $(OPENROAD) flow/clock_report.tcl)
+
+# File, size in bytes and SHA-256 of every view, for the release record
+manifest: $(VIEW_FILES) $(OUT)/6_final.gds
+	@echo "# Hand-off views of $(DESIGN), written by make manifest" > $(OUT)/views_manifest.tsv
+	@for file in $(OUT)/6_final.gds $(VIEW_FILES); do \
+	  printf '%s\t%s\t%s\n' $${file#$(OUT)/} $$(stat -L -c %s $$file) $$(sha256sum < $$file | cut -d' ' -f1); \
+	done >> $(OUT)/views_manifest.tsv
+	@cat $(OUT)/views_manifest.tsv
+
+# Copy the LEF and the Liberty models into views/, where sign-off compares them with a fresh build
+update-views: $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
+	@mkdir -p views
+	cp $^ views/
 
 # Sign-off from a clean build, recorded in runs/signoff.csv, then the project's own checks
 # SIGNOFF_CHECKS names make targets that run the scripts under scripts/. Each runs
@@ -323,3 +373,4 @@ check-cell-mix:
 check-ir-record:
 	@echo "== IR drop record"
 	python3 scripts/ir_record.py
+
