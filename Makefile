@@ -231,7 +231,7 @@ VIEW_MODES := func shift mbist
 VIEW_FILES = $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS)/sdc/$(mode).sdc)
-.PHONY: manifest update-views
+.PHONY: manifest update-views check-liberty-fault
 .PRECIOUS: $(STAMPS)/views_% $(STAMPS)/sdc_%
 views: $(VIEW_FILES) $(foreach corner,$(VIEW_CORNERS),$(REPORTS)/final_clock_$(corner).rpt)
 
@@ -345,7 +345,7 @@ ci:
 # Scan flush, four-state reset check, clock tree, cell mix and IR record. Each runs
 # even when an earlier one fails, and the target fails if any did. The IR record
 # reads the last sign-off run, so make signoff runs them after the command.
-CHECKS := scan-flush xcheck clock-report cell-mix ir-record
+CHECKS := scan-flush xcheck clock-report cell-mix ir-record liberty
 SIGNOFF_CHECKS += checks
 .PHONY: checks $(addprefix check-,$(CHECKS))
 
@@ -374,3 +374,17 @@ check-ir-record:
 	@echo "== IR drop record"
 	python3 scripts/ir_record.py
 
+check-liberty:
+	@echo "== Liberty models against the layout's port timing"
+	python3 scripts/liberty_check.py
+
+# Run the Liberty check on a model with one arc moved by 20 ps, and expect it to fail on that arc
+check-liberty-fault:
+	@echo "== Liberty check on a bad model"
+	@mkdir -p $(REPORTS)
+	@python3 scripts/liberty_check.py --liberty slow=tests/cases/liberty_bad_arc.lib \
+	  --reference slow=tests/cases/liberty_bad_arc.tsv > $(REPORTS)/liberty_fault.txt; status=$$?; \
+	cat $(REPORTS)/liberty_fault.txt; \
+	if [ $$status -eq 1 ] && grep -q '^liberty check: FAIL m_axis_tvalid clock_to_output core_clk rise' $(REPORTS)/liberty_fault.txt \
+	  && [ $$(grep -c '^liberty check: FAIL' $(REPORTS)/liberty_fault.txt) -eq 1 ]; then \
+	  echo "liberty check fault: caught"; else echo "liberty check fault: not caught"; exit 1; fi
