@@ -136,3 +136,16 @@ to_ns = "virus_window_end_ns"
 [[rebuilt]]
 committed = "signoff/topk_power.toml"
 built = "build/topk/power_sources.toml"
+
+# Hand-off abstract and timing models, copied into views/ by make update-views
+[[rebuilt]]
+committed = "views/topk.lef"
+built = "build/topk/views/topk.lef"
+
+[[rebuilt]]
+committed = "views/topk_slow.lib"
+built = "build/topk/views/topk_slow.lib"
+
+[[rebuilt]]
+committed = "views/topk_fast.lib"
+built = "build/topk/views/topk_fast.lib"
