@@ -34,6 +34,8 @@ again only when the content of its inputs changes. ``views/topk.lef``,
 ``views/``, and sign-off's ``rebuilt`` check compares them with a fresh
 build. After a new final layout, run ``make update-views`` to build the views
 and copy the three files into ``views/``, then commit them.
+Two builds from run 11's layout gave byte-identical LEF, Liberty and SDC
+files, and the ``rebuilt`` check passed on the committed copies.
 
 Abstract
 --------

@@ -109,7 +109,8 @@ hand-off views, runs `signoff run signoff/topk.toml --record` (which writes
 `runs/signoff.csv`), and then the project's own checks: the floorplan and
 scan check, the scan flush through every chain, the four-state reset check,
 the clock report at each corner and mode, the SLVT share and final
-utilization, and the IR record. It took about 2.5 hours in run 11 (flow 103
+utilization, the IR record, and the Liberty models against the layout's own
+port timing. It took about 2.5 hours in run 11 (flow 103
 minutes, sign-off 35 minutes, then the checks), so it runs outside CI. What
 is not met yet is listed with its figure in `signoff/pending`.
 
