@@ -273,7 +273,7 @@ $(VIEWS)/$(DESIGN)_%.lib: $(STAMPS)/views_%
 $(VIEWS)/$(DESIGN)_%.spef: $(VIEWS)/$(DESIGN)_%.lib ;
 
 # Hand-off SDC of each mode with its values resolved, then loaded alone with the netlist
-# The source constraints take the mean clock arrival from a helper of the sign-off
+# The source constraints take the mean clock arrival from a procedure of the sign-off
 # installation, which an integrator does not have.
 HANDOFF_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef)
 

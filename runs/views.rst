@@ -149,7 +149,7 @@ Hand-off constraints
 --------------------
 
 ``constraints/`` counts every port budget from the register nearest the mean
-clock arrival, through a helper of the sign-off installation that an
+clock arrival, through a procedure of the sign-off installation that an
 integrator does not have. For each mode, ``flow/handoff_sdc.tcl`` reads the
 mode's constraints on the final layout with the SPEF of both corners, so the
 reference register is the one nearest the mean at both, and writes them again
