@@ -34,7 +34,7 @@ it. Testbench runs are named by their plusargs.
      - A masked write of one sibling of a level 5 or 6 word, with a same-edge read of that word, left bits 64 to 91 of the other sibling to the middle macro's read-during-write output.
      - Medium
      - Every register-file write is a whole pair, each operation carries its node's sibling, and forwarding covers the whole word.
-     - ``+test=virus_workload`` and ``+test=random_queries``, back-to-back operations down one path, with macro models that return X on a read of the word being written
+     - ``+test=virus_workload`` and ``+test=random_queries``, back-to-back operations down one path, and every run, whose macro models return X on a read of the word being written and stop the run at such a read
    * - R5
      - For two ring cycles after START the engine state still read DONE, and a poll then returned the previous query's count or a changing bus.
      - Medium

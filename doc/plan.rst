@@ -263,9 +263,9 @@ the younger one's read of level L + 1, the older one's stage L + 1 loads its
 new pair into the write register, and the register file is written from that
 register one edge later. The read therefore returns the old word, and stage L
 takes the registered write (word address, whole pair and both states) through
-the forwarding mux whenever the word addresses match. The register file's
-result for a read and a write of the same word on one edge is not used, and
-the testbench macro models return X for it.
+the forwarding mux whenever the word addresses match. No register file is
+read on the edge that writes the same word, so its read-during-write result
+is never needed.
 
 Drain and read-out
 ~~~~~~~~~~~~~~~~~~
@@ -1057,8 +1057,10 @@ their plusargs.
 The bench discards a beat taken in the first six edges of a core reset, as
 "Sawfly-TOPK interface", Resets, allows. The register-file models in
 ``tb/macros`` return X for a read of a word that is written on the same edge,
-so that result is never the stored word, and a design that relied on it
-would return wrong rows (R4). The virus run also gives the activity for
+and they stop the run with an error at such a read once they have seen 16
+idle cycles, which every run reaches in its first reset. A design that read a
+word on its write edge therefore fails every run in which it does so, whether
+or not it uses the result (R4). The virus run also gives the activity for
 power.
 
 Sign-off is the installed ``signoff`` command with ``signoff/topk.toml``, which

@@ -32,4 +32,17 @@ module fakeregfile_64x64 (
     end
   end
 
+  // Flag a read of a word that is written on the same edge. The check starts after
+  // 16 idle cycles, because a netlist started from random flops can do it before reset.
+  int idle_cycles = 0;
+
+  always @(posedge rclk) begin
+    if (!ren_in && !wen_in && idle_cycles < 16) begin
+      idle_cycles <= idle_cycles + 1;
+    end
+    if (idle_cycles == 16 && ren_in && wen_in && waddr_in == raddr_in && wmask_in != '0) begin
+      $error("word %0d read on the edge that writes it", raddr_in);
+    end
+  end
+
 endmodule
