@@ -81,6 +81,7 @@
       "+test=mbist",
       "+test=core_reset_start",
       "+test=core_reset_phases",
+      "+test=state_reads",
       "+test=ring_reset",
       "+test=mbist_resets",
       "+test=resets_together"

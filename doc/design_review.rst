@@ -44,7 +44,7 @@ it. Testbench runs are named by their plusargs.
      - Five query phases did not fit a 2-bit Gray code, so a core reset from INGEST moved both bits or forced the code shared with DONE, and the ring read a false DONE.
      - High
      - The code is RESET 00, IDLE 01, BUSY 11, DONE 10, and the station takes a code only after two equal reads.
-     - ``+test=core_reset_phases``
+     - ``+test=core_reset_phases``, and ``+test=state_reads`` (codes read once, from ``test_mode`` toggled each ring cycle and from DONE cut short by a core reset)
    * - R7
      - A START request stayed high through a core reset and was accepted again in the first cycle after it, so the query restarted with rows missing. A CONFIG write during a long core reset was sampled half-changed.
      - High

@@ -1024,8 +1024,8 @@ of the rows sent or the model's cases. Each run but
 ``+test=resets_together`` starts with all three resets at their minimum
 lengths, and a watchdog stops a run that hangs. The flag monitor
 (``tb/topk_tb_monitor.sv``) runs in every run and checks ``s_axis_tready``
-and ``m_axis_tvalid`` through each core reset (S3). The ten runs are named by
-their plusargs.
+and ``m_axis_tvalid`` through each core reset (S3). The eleven runs are named
+by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -1042,11 +1042,13 @@ their plusargs.
    * - ``+test=ring_registers``
      - The register map, error flags and W1C, STATUS in every ring cycle after START, CONFIG during the handshake, and back-to-back queries (R5, R7)
    * - ``+test=mbist``
-     - IDCODE and BYPASS, an MBIST pass and an injected fault in each macro, MBIST refused in functional mode, START refused in test mode, and ``test_mode`` moved around a START (R9, S2)
+     - IDCODE and BYPASS, an MBIST pass and an injected fault in each macro, MBIST refused in functional mode, ``test_mode`` falling for a run's remainder or for one core cycle, START refused in test mode, and ``test_mode`` moved around a START (R9, S2)
    * - ``+test=core_reset_start``
      - A core reset at each core cycle of the START handshake, and CONFIG and START during a long core reset (R7)
    * - ``+test=core_reset_phases``
      - A core reset in every phase with STATUS read in every ring cycle, then a query below the old K-th best, and COUNT beside STATUS in DONE (R2, R6, R8, S3)
+   * - ``+test=state_reads``
+     - STATE in every ring cycle while ``test_mode`` toggles each ring cycle or is high for one and for three, in IDLE and DONE, and with a core reset in each of the first twelve core cycles after a result, so that DONE can be read once (R6)
    * - ``+test=ring_reset``
      - Access in the first ring cycles after a minimum ring reset, and a ring reset during streaming, during the drain and in each ring cycle of the START handshake
    * - ``+test=mbist_resets``

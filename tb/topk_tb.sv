@@ -1408,6 +1408,27 @@ module topk_tb;
       end
       if (cut < 3 || finished == 0) fail($sformatf("test mode sweep cut %0d runs and let %0d finish", cut, finished));
     end
+
+    note("test mode low for one core cycle during a run");
+    begin
+      int glitches[3] = '{45, 700, 1300};
+      foreach (glitches[i]) begin
+        fork
+          mbist_request(1'b1, i);
+          begin
+            @(tap_updated);
+            core_cycles(glitches[i]);
+            test_mode = 1'b0;
+            core_cycles(1);
+            test_mode = 1'b1;
+          end
+        join
+        mbist_wait_idle(12, $sformatf("test mode low for one core cycle %0d core cycles into MBIST", glitches[i]), bist);
+        if (bist[MBIST_DONE_BIT] || bist[MBIST_ABORTED_BIT]) begin
+          fail($sformatf("MBIST_STATUS %h after test mode was low for one core cycle %0d core cycles into a run", bist, glitches[i]));
+        end
+      end
+    end
     mbist_run(1'b0, 0, 20, "after test mode fell during runs");
 
     note("test mode falls: no START survives it");
@@ -1661,6 +1682,135 @@ module topk_tb;
     ring_read(REG_STATUS, value);
     if (value[COUNT_VALID_BIT]) fail("COUNT_VALID set after a core reset");
     high_query_then_low("DONE");
+  endtask
+
+  // STATE taken from two equal reads of the engine code
+
+  task automatic start_polls(input bit alternate);
+    poll_data.delete();
+    poll_addr.delete();
+    poll_served.delete();
+    poll_alternate = alternate;
+    poll_next_count = 1'b0;
+    poll_enable = 1'b1;
+  endtask
+
+  task automatic stop_polls();
+    poll_enable = 1'b0;
+    poll_alternate = 1'b0;
+    ring_cycles(2);
+  endtask
+
+  // Check the order of the STATE values read, and that none but the first and the
+  // last stands for a single ring cycle, since the station takes a code only after
+  // two equal reads
+  task automatic check_state_order(input logic [1:0] order[$], input string why);
+    int step;
+    int run;
+    foreach (poll_data[i]) begin
+      logic [1:0] state;
+      if (!poll_served[i]) fail($sformatf("%s: poll %0d not served", why, i));
+      state = poll_data[i][1:0];
+      check_status_word(poll_data[i]);
+      if (i == 0) begin
+        step = 0;
+        while (step < order.size() && order[step] != state) step++;
+        if (step == order.size()) fail($sformatf("%s: STATE %s in the first poll", why, state_name(state)));
+        run = 1;
+        continue;
+      end
+      if (state == poll_data[i - 1][1:0]) begin
+        run++;
+        continue;
+      end
+      if (run == 1 && i > 1) fail($sformatf("%s: STATE %s for a single ring cycle, poll %0d", why, state_name(poll_data[i - 1][1:0]), i - 1));
+      do step++; while (step < order.size() && order[step] != state);
+      if (step == order.size()) fail($sformatf("%s: STATE %s out of order at poll %0d", why, state_name(state), i));
+      run = 1;
+    end
+    if (poll_data.size() == 0 || poll_data[poll_data.size() - 1][1:0] != order[order.size() - 1]) begin
+      fail($sformatf("%s: STATE does not end at %s", why, state_name(order[order.size() - 1])));
+    end
+  endtask
+
+  // Toggle test_mode on the falling ring edge, half a cycle ahead of the station's sample
+  task automatic toggle_test_mode(input int cycles);
+    for (int i = 0; i < cycles; i++) begin
+      @(negedge ring_clk);
+      test_mode = !test_mode;
+    end
+    @(negedge ring_clk);
+    test_mode = 1'b0;
+  endtask
+
+  task automatic test_mode_pulse(input int cycles);
+    @(negedge ring_clk);
+    test_mode = 1'b1;
+    ring_cycles(cycles);
+    test_mode = 1'b0;
+  endtask
+
+  task automatic test_state_reads();
+    logic [31:0] value;
+    logic [1:0] stays[$];
+
+    note("test_mode toggled in every ring cycle in IDLE");
+    start_polls(1'b0);
+    toggle_test_mode(24);
+    ring_cycles(12);
+    stop_polls();
+    stays = '{STATE_IDLE};
+    check_state_order(stays, "test_mode toggled in IDLE");
+
+    note("test_mode toggled in every ring cycle in DONE");
+    stage_random_rows(40, 0);
+    run_query(13, 1'b1, 0, "before the toggles");
+    start_polls(1'b1);
+    toggle_test_mode(24);
+    ring_cycles(12);
+    stop_polls();
+    foreach (poll_data[i]) begin
+      if (poll_addr[i] == REG_STATUS && poll_data[i][1:0] != STATE_DONE) fail($sformatf("STATE %s in poll %0d while test_mode toggled in DONE", state_name(poll_data[i][1:0]), i));
+      if (poll_addr[i] == REG_COUNT && poll_data[i] != 13) fail($sformatf("COUNT reads %0d while test_mode toggled in DONE", poll_data[i]));
+    end
+
+    note("test_mode high for one ring cycle, then for three");
+    start_polls(1'b0);
+    test_mode_pulse(1);
+    ring_cycles(12);
+    stop_polls();
+    stays = '{STATE_DONE};
+    check_state_order(stays, "test_mode high for one ring cycle");
+    start_polls(1'b0);
+    test_mode_pulse(3);
+    ring_cycles(12);
+    stop_polls();
+    stays = '{STATE_DONE, STATE_RESET, STATE_DONE};
+    check_state_order(stays, "test_mode high for three ring cycles");
+    expect_errors(0, "test_mode pulses");
+    check_count(13, "after the test_mode pulses");
+
+    // Cut DONE short with a core reset, so that some runs show it to one ring read only
+    note("core reset in each core cycle after the last result beat");
+    for (int delay = 0; delay < 12; delay++) begin
+      stage_random_rows(10 + delay, delay % 4);
+      configure(4, delay % 2);
+      begin_query(4, delay % 2);
+      queue_rows(0);
+      start_query();
+      start_polls(1'b0);
+      wait_result(20000, "query before the reset");
+      core_cycles(delay);
+      pulse_core_reset(CORE_RESET_CYCLES);
+      ring_cycles(20);
+      stop_polls();
+      stays = '{STATE_BUSY, STATE_DONE, STATE_RESET, STATE_IDLE};
+      check_state_order(stays, $sformatf("core reset %0d core cycles after the result", delay));
+      ring_read(REG_CONFIG, value);
+      if (value != config_word(4, delay % 2)) fail($sformatf("CONFIG reads %h after a core reset", value));
+    end
+    stage_random_rows(30, 0);
+    run_query(9, 1'b0, 0, "after the core resets");
   endtask
 
   // Ring reset
@@ -2061,6 +2211,7 @@ module topk_tb;
       "mbist": limit_ns = 200000.0;
       "core_reset_start": limit_ns = 60000.0;
       "core_reset_phases": limit_ns = 30000.0;
+      "state_reads": limit_ns = 40000.0;
       "ring_reset": limit_ns = 30000.0;
       "mbist_resets": limit_ns = 400000.0;
       "resets_together": limit_ns = 60000.0;
@@ -2088,6 +2239,7 @@ module topk_tb;
       "mbist": test_mbist();
       "core_reset_start": test_core_reset_start();
       "core_reset_phases": test_core_reset_phases();
+      "state_reads": test_state_reads();
       "ring_reset": test_ring_reset();
       "mbist_resets": test_mbist_resets();
       default: test_resets_together();
