@@ -3,6 +3,20 @@ IR drop record
 
 Each entry gives the worst static drop of each rail at the virus workload's power, as sign-off measured it, and an estimate with the bump grid shifted by half a pitch. The limit is 3% at 1.25 times that power.
 
+``scripts/ir_record.py`` has no fault in the sign-off configuration. It reads
+the report of a finished sign-off run, while the faults of a run are planted
+before that run has written its report, in a build whose sign-off folder the
+run emptied at its start, so no clean copy holds an input that it passes on.
+Its bad input is kept in ``tests/cases/ir_record_without_ir``, the report of
+a run that left the ir check out. With it the script stops before writing an
+entry:
+
+.. code-block:: text
+
+   $ python3 scripts/ir_record.py --signoff tests/cases/ir_record_without_ir
+   ir record: .../tests/cases/ir_record_without_ir/report.json has no ir check
+   IR RECORD FAIL
+
 Run 09, sign-off run of 2026-12-25 13:53 UTC
 --------------------------------------------
 

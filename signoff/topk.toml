@@ -136,3 +136,54 @@ to_ns = "virus_window_end_ns"
 [[rebuilt]]
 committed = "signoff/topk_power.toml"
 built = "build/topk/power_sources.toml"
+
+# Faults in the project's own checks and in the testbench
+# Each build damages the copy's files through relative paths, and each command
+# is the make target that make signoff runs.
+[[fault]]
+name = "regfile_same_edge_read"
+patch = "tests/faults/regfile_same_edge_read.patch"
+fails = "bench"
+
+[[fault]]
+name = "state_single_read"
+patch = "tests/faults/state_single_read.patch"
+fails = "bench"
+
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/faults/break_scan_chain.py"
+command = "make check-scan-flush"
+says = "SCAN FLUSH FAIL"
+needs = ["build/topk/6_final.v"]
+
+[[fault]]
+name = "tvalid_without_reset"
+patch = "tests/faults/unreset_tvalid.patch"
+command = "make check-xcheck"
+says = "XCHECK FAIL"
+needs = ["build/topk/6_final.v"]
+
+# The clock report reads the flow's own extraction here, since signoff's is still
+# being written when the faults run.
+[[fault]]
+name = "slow_clock_leaf"
+build = "openroad -python -no_init -exit tests/faults/slow_clock_leaf.py"
+command = "CLOCK_REPORT_SPEF_DIR=build/topk/views make check-clock-report"
+says = "CLOCK REPORT FAIL"
+needs = ["build/topk/6_final.odb", "build/topk/views/topk_slow.spef", "build/topk/views/topk_fast.spef"]
+release = true
+
+[[fault]]
+name = "slvt_cells"
+build = "openroad -python -no_init -exit tests/faults/slvt_cells.py"
+command = "make check-cell-mix"
+says = "CELL MIX FAIL"
+needs = ["build/topk/6_final.odb"]
+
+[[fault]]
+name = "turned_macro"
+build = "openroad -python -no_init -exit tests/faults/turn_macro.py"
+command = "make -o build/topk/3_place.odb floorplan-check"
+says = "FAIL macros/orientation"
+needs = ["build/topk/3_place.odb"]
