@@ -132,7 +132,8 @@ fast corner. A dash means the stage did not produce the figure.
      - 86,340
 
 Each run has a record beside this table, named after its number (``r01_batch.rst``
-to ``r11_make_signoff.rst``). The IR record is ``ir.rst``, and
+to ``r12_mutants.rst``). Runs 05, 06 and 12 made no layout, so they have no
+row. The IR record is ``ir.rst``, and
 ``signoff.csv`` holds the figures of the last whole sign-off run (run 11).
 
 RTL freeze

@@ -54,3 +54,7 @@ reachable branch of the same module.
 These are weaknesses of the testbench that stay listed: the two-equal-reads
 filter and the read-during-write X of the register files (Verilator is two
 state) are not exercised by any run.
+
+"Run 12: testbench gaps, mutants and coverage" closes both, catches the MBIST
+survivor above with a one-cycle drop of ``test_mode``, and gives the reasons
+for the four survivors that are left.

@@ -57,7 +57,7 @@ so they are estimates.
 | Ingress throughput, virus workload | 8,000 rows in 1,000 cycles | 8,000 (testbench) | 11 |
 | Placed cells | about 50,000 | 65,928 at placement, 86,340 with the tree, hold buffers and repair | 11 |
 | DRC, LVS, routing | clean | clean | 11 |
-| Mutants, coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 17 of 20; 99.7% lines, 99.8% branches | 11 |
+| Mutants, coverage | 26 of 30, 14 of 20; 90% | 29 of 30, 17 of 20; 99.7% lines, 99.8% branches | 12 |
 
 `BATCH` is 4. The first synthesis gave 64,698 cells at 4, 75,716 at 8 and
 108,703 at 16, so 4 is the size nearest the 50,000-cell estimate, and even
@@ -95,11 +95,14 @@ The project needs these installed tools, used where they lie:
 `make ci` runs what CI runs, from the repository root with the installed
 tools. `.ci/run` installs the packages it uses and then calls it. It stops at
 the first failure. It took 1,039 s (about 17 minutes) in a fresh clone of
-commit `512cde6` with an empty HOME, at the flow's six threads.
+commit `512cde6` with an empty HOME, at the flow's six threads. Run 12
+added a testbench run, which made the source checks 41 s longer at three
+threads (331 s against 290 s). CI should therefore take about 18 minutes now,
+an estimate that no fresh clone has measured yet.
 
 | Step | Command | What it shows |
 |---|---|---|
-| Sources | `signoff run signoff/topk.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci` | The locked limits are unchanged, `design.json` matches the RTL, all ten testbench runs pass, the testbench catches enough mutants, and coverage reaches 90% of lines and branches |
+| Sources | `signoff run signoff/topk.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci` | The locked limits are unchanged, `design.json` matches the RTL, all eleven testbench runs pass, the testbench catches enough mutants, and coverage reaches 90% of lines and branches |
 | Flow | `make gpl-check place` | Synthesis through global placement with no unconstrained endpoint, unmatched constraint, illegal macro or unconnected supply, then scan stitching, repair and detailed placement |
 | Constraints | `signoff run signoff/topk.toml --early build/topk/3_place.odb` | The SDC of every mode meets the specification's clocks, port budgets, drivers and loads, and every exception has its reason |
 | Floorplan | `make floorplan-check` | Utilization, the 3:2 outline, macro keep-outs and orientation, pin sides, signal layers up to M7, and the scan chains |
@@ -112,6 +115,12 @@ the clock report at each corner and mode, the SLVT share and final
 utilization, and the IR record. It took about 2.5 hours in run 11 (flow 103
 minutes, sign-off 35 minutes, then the checks), so it runs outside CI. What
 is not met yet is listed with its figure in `signoff/pending`.
+
+The sign-off run's faults check plants a `[[fault]]` of `signoff/topk.toml` in
+a copy of the project for each of these scripts but the IR record, and for
+two testbench checks, and fails unless each one fails there. The clock
+report's fault is slow, so it is planted only with `--release`. Run 12 saw
+all seven fail (`runs/r12_mutants.rst`).
 
 Build output goes to `build/`. Make it a link to a folder outside the
 checkout if you want to keep results between checkouts.
