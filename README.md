@@ -120,7 +120,7 @@ The sign-off run's faults check plants a `[[fault]]` of `signoff/topk.toml` in
 a copy of the project for each of these scripts but the IR record, and for
 two testbench checks, and fails unless each one fails there. The clock
 report's fault is slow, so it is planted only with `--release`. Run 12 saw
-all seven fail (`runs/r12_mutants.rst`).
+all seven fail ("Run 12: testbench gaps, mutants and coverage", Faults).
 
 Build output goes to `build/`. Make it a link to a folder outside the
 checkout if you want to keep results between checkouts.
