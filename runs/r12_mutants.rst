@@ -28,7 +28,8 @@ station's synchronizers for zero, one, two or three ring cycles. In every
 sequence, STATE must follow BUSY, DONE, RESET and IDLE in that order, and no
 value but the first and the last may stand for a single ring cycle. With the
 two-equal-reads rule replaced by a single read, the run fails in its first
-section and in the first core reset case:
+section, and in its first core reset case when a trial copy leaves the
+``test_mode`` sections out:
 
 .. code-block:: text
 
