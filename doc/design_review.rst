@@ -34,7 +34,7 @@ it. Testbench runs are named by their plusargs.
      - A masked write of one sibling of a level 5 or 6 word, with a same-edge read of that word, left bits 64 to 91 of the other sibling to the middle macro's read-during-write output.
      - Medium
      - Every register-file write is a whole pair, each operation carries its node's sibling, and forwarding covers the whole word.
-     - ``+test=virus_workload`` and ``+test=random_queries``, back-to-back operations down one path, with macro models that return X on a read of the word being written
+     - ``+test=virus_workload`` and ``+test=random_queries``, back-to-back operations down one path, and every run, whose macro models return X on a read of the word being written and stop the run at such a read
    * - R5
      - For two ring cycles after START the engine state still read DONE, and a poll then returned the previous query's count or a changing bus.
      - Medium
@@ -44,7 +44,7 @@ it. Testbench runs are named by their plusargs.
      - Five query phases did not fit a 2-bit Gray code, so a core reset from INGEST moved both bits or forced the code shared with DONE, and the ring read a false DONE.
      - High
      - The code is RESET 00, IDLE 01, BUSY 11, DONE 10, and the station takes a code only after two equal reads.
-     - ``+test=core_reset_phases``
+     - ``+test=core_reset_phases``, and ``+test=state_reads`` (codes read once, from ``test_mode`` toggled each ring cycle and from DONE cut short by a core reset)
    * - R7
      - A START request stayed high through a core reset and was accepted again in the first cycle after it, so the query restarted with rows missing. A CONFIG write during a long core reset was sampled half-changed.
      - High
