@@ -90,7 +90,7 @@ puts [format "eco: %d cells added to %d, %d resized" \
 # Remove every signal wire and route the block again along the new guides
 # Routing only the changed nets, with the other wires kept, failed twice: on run
 # 10's layout the router's first pass reported over a million shorts, and on run
-# 11's it reported 2,457,406 and stopped on a broken net (runs/r12_closure.rst).
+# 11's it reported 2,457,406 and stopped on a broken net (runs/r13_closure.rst).
 foreach net [$block getNets] {
   if { [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]

@@ -132,12 +132,10 @@ fast corner. A dash means the stage did not produce the figure.
      - 86,340
 
 Each run has a record beside this table, named after its number (``r01_batch.rst``
-to ``r11_make_signoff.rst``). The IR record is ``ir.rst``, the hand-off views
-built from run 11's layout are recorded in ``views.rst``, and ``signoff.csv``
-holds the figures of the last whole sign-off run (run 11).
-to ``r12_mutants.rst``). Runs 05, 06 and 12 made no layout, so they have no
-row. The IR record is ``ir.rst``, and
-``signoff.csv`` holds the figures of the last whole sign-off run (run 11).
+to ``r13_closure.rst``). Runs 05, 06 and 12 made no layout, so they have no
+row. The IR record is ``ir.rst``, the hand-off views are recorded in
+``views.rst``, and ``signoff.csv`` holds the figures of the whole sign-off
+runs.
 
 RTL freeze
 ----------
