@@ -130,6 +130,16 @@ fast corner. A dash means the stage did not produce the figure.
      - 0
      - 12,291.1
      - 86,340
+   * - 13 (closure, make signoff)
+     - 4
+     - final, whole sign-off run
+     - +0.4
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 11,644.6
+     - 75,861
 
 Each run has a record beside this table, named after its number (``r01_batch.rst``
 to ``r13_closure.rst``). Runs 05, 06 and 12 made no layout, so they have no
