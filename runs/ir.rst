@@ -191,3 +191,137 @@ This is run 11 (make signoff). The local change is the runs/signoff.csv that the
      - 4.401
      - ``clock_htree_se_0``
      - (150.768, 37.26)
+
+6_final.odb, sign-off run of 2026-12-25 21:58 UTC, commit f3c0439 with local changes
+------------------------------------------------------------------------------------
+
+This is run 13 (make signoff of commit f3c0439), the first layout with the spread H-tree, the scan order by leaf and the smaller hold repair. The local change is the runs/signoff.csv that the same run wrote with --record. The power is the sign-off run's (100.84 mW at 0.7 V, SRAMs included). The estimates are OpenROAD's analyze_power_grid with the platform's layer resistances, fed at 16 um squares under the pads, and are not sign-off figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Source
+     - Worst drop (mV)
+     - Share of supply (%)
+     - Share at 1.25 x (%)
+     - Instance
+     - Location (um)
+   * - VDD
+     - sign-off
+     - 13.00
+     - 1.852
+     - 2.315
+     - ``clock_sram_9``
+     - (148.338, 97.47)
+   * - VSS
+     - sign-off
+     - 14.90
+     - 2.133
+     - 2.666
+     - ``clkbuf_3_5_0_heap.stage[7].level.next_clock``
+     - (148.176, 29.7)
+   * - VDD
+     - estimate, design bumps
+     - 12.42
+     - 1.774
+     - 2.217
+     - ``clock_sram_9``
+     - (148.338, 97.47)
+   * - VSS
+     - estimate, design bumps
+     - 13.60
+     - 1.943
+     - 2.429
+     - ``clkbuf_3_5_0_heap.stage[7].level.next_clock``
+     - (148.176, 29.7)
+   * - VDD
+     - estimate, bumps shifted 25 um in x and y
+     - 11.36
+     - 1.623
+     - 2.029
+     - ``clock_sram_4``
+     - (173.718, 33.75)
+   * - VSS
+     - estimate, bumps shifted 25 um in x and y
+     - 21.68
+     - 3.096
+     - 3.871
+     - ``clkbuf_3_5_0_heap.stage[7].level.next_clock``
+     - (148.176, 29.7)
+
+The clock tree change between run 11 and run 13 moved the worst points off
+the stacked quadrant buffers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Before (run 11, stacked tree buffers)
+     - After (run 13, spread tree buffers)
+   * - VDD, sign-off
+     - 2.901% at ``clock_htree_ne_0`` (148.068, 100.17)
+     - 1.852% at ``clock_sram_9`` (148.338, 97.47)
+   * - VSS, sign-off
+     - 2.530% at ``clock_htree_se_0`` (150.768, 37.26)
+     - 2.133% at ``clkbuf_3_5_0_heap.stage[7].level.next_clock`` (148.176, 29.7)
+   * - VDD, bumps shifted by half a pitch
+     - 2.325% at ``clock_htree_ne_0``
+     - 1.623% at ``clock_sram_4`` (173.718, 33.75)
+   * - VSS, bumps shifted by half a pitch
+     - 3.521% at ``clock_htree_se_0``
+     - 3.096% at ``clkbuf_3_5_0_heap.stage[7].level.next_clock``
+
+With the bumps shifted, VSS at 1.25 times the power (3.87%) still exceeds
+3%, because no VSS bump then lies near the south band of register files.
+
+Power by group, from the sign-off runs' instances (each register file with
+its added 2.0 mW; ``scripts/ir_record.py`` writes this table from run 14 on):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Run 11 instances
+     - Run 11 (mW)
+     - Run 13 instances
+     - Run 13 (mW)
+   * - Register files
+     - 10
+     - 78.69
+     - 10
+     - 78.69
+   * - Clock tree and gates
+     - 2,239
+     - 8.88
+     - 2,208
+     - 8.79
+   * - Registers
+     - 15,491
+     - 8.60
+     - 15,491
+     - 8.54
+   * - Other logic
+     - 45,797
+     - 2.38
+     - 45,797
+     - 2.36
+   * - Repair buffers
+     - 4,573
+     - 1.97
+     - 6,657
+     - 2.12
+   * - Hold buffers
+     - 18,240
+     - 0.50
+     - 5,708
+     - 0.33
+   * - Total
+     -
+     - 101.02
+     -
+     - 100.84
+
+The clock tree rebuild of run 10 (commit ``81b79cb``) has no entry of its
+own: run 10 ran no sign-off IR check, and run 11 combines that tree with the
+grid change and the post-route repair.
