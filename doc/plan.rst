@@ -584,7 +584,12 @@ Scan is inserted by the flow. After synthesis each ``DFFHQNx1_ASAP7_75t_L``
 on ``core_clk`` or ``ring_clk`` becomes an ``SDFHx1_ASAP7_75t_L``, and after
 global placement the flops are stitched by location into 16 chains on
 ``core_clk`` (``test_si[15:0]``, ``test_so[15:0]``) and one on ``ring_clk``
-(``test_si[16]``, ``test_so[16]``). No chain mixes clocks. With the
+(``test_si[16]``, ``test_so[16]``). No chain mixes clocks. Once the clock
+tree is built, each chain is ordered again leaf by leaf, so that flops on one
+leaf buffer follow each other, with the chain's first and last flop and its
+length kept. A QN to SI link has no logic, so a link between two leaves with
+20 to 40 ps between their derated clocks needs hold buffers, and most links
+then sit on one leaf (12,749 of 15,424 in run 13). With the
 flip-flop count of run 01, a core chain holds about 960. The clock gates are
 ``ICGx1`` cells inside ``topk_clock_gate`` with SE tied to ``test_se``, so all
 of them are open during shift. The TAP flops stay outside the chains.
@@ -850,7 +855,11 @@ registers, its ingress slice and its egress slice, one for each group of up
 to eight small clock gates, and one for each clock gate with more than 100
 sinks. The tree builder moves each clock gate to the centre of its registers,
 so a gate is counted in the quadrant, and grouped with the gates, nearest to
-that centre. The trunk, H-tree, quadrant and tap buffers are ``BUFx16f`` in
+that centre. The quadrant buffers stand on a ring of 6 um radius around the
+quadrant centre, and each tap buffer moves up to 12 um from it toward the
+mean point of its sinks, at least 3 um from the others, so that no few rows
+carry a quadrant's current (run 11 stacked them and read its worst static
+drop there). The trunk, H-tree, quadrant and tap buffers are ``BUFx16f`` in
 SLVT, placed by the flow and fixed, and the trunk and H-tree nets are routed on M6 and M7 at double
 width and double spacing. Because the ingress and egress slices have taps of
 their own, their port registers land near the mean arrival (R11).
@@ -863,7 +872,10 @@ held off the clock while the tree is built, because the builder would
 otherwise give them a macro tree of their own, clocked well before the
 registers. Each macro then gets a ``BUFx8`` of its own, fed one level above
 the nearest leaf buffer of its quadrant's register tree, since its 50 fF of
-clock pins make it slower than a leaf buffer.
+clock pins make it slower than a leaf buffer. A leaf driver whose register
+clock pins see more than 55 ps of slew at the slow corner on placement
+estimates is upsized, which keeps every clock pin under the 60 ps allowed at
+TT.
 
 The builder balances each listed net alone, so branches with few sinks arrive
 early. The flow delays each early branch, a tap net, a gated net or a
@@ -873,7 +885,9 @@ ps, in up to three rounds. A port register of the ingress or egress slice
 that still arrives more than 25 ps ahead of the slices' mean gets a ``BUFx2``
 of its own ahead of its clock pin. Setup and hold are then repaired at both
 corners with a margin of 5 ps, and again on the routed layout with its
-extracted parasitics.
+extracted parasitics. There the hold margin is 10 ps: 6 ps for flat timing at
+the chip top, where hold inside a block reads 4 to 6 ps worse than alone, and
+4 ps for routing the block again after the repair.
 
 Clock buffers and clock gates are SLVT, and the flow swaps every ``ICGx1`` to
 its SLVT twin. Flip-flops stay LVT or RVT, so the SLVT share stays under its

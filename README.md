@@ -11,31 +11,30 @@ register ring on its own clock. One engine is one flat ASAP7 block, `topk`,
 at 943 ps (1.06 GHz) at the slow corner, with ten register-file macros,
 memory BIST and an IEEE 1149.1 test access port.
 
-![Routed layout of run 11, after detailed routing](runs/route.png)
+![Routed layout of run 13](runs/route.png)
 
-The design is **not signed off**. `make signoff` from a clean checkout (run
-11, commit `cb8298d`) takes the block from RTL to a routed GDS, the
-hand-off views and a whole sign-off run in the modes `func`, `shift` and
-`mbist` at SS, TT and FF. It ended SIGNOFF FAIL with three real misses, each
-in `signoff/pending` with its figure: the static IR drop is 2.90% on VDD and
-2.53% on VSS against 2.4% at 101.0 mW of virus power, one net after the
-post-route repair has 0.345 ns of slew against 0.32 ns on 42 of its loads,
-and three egress registers see 60.75 ps of clock slew against 60 ps at TT.
-Setup and hold are met in every mode and corner (+7.2 ps at SS, +8.6 ps at
-FF), and every other check passes, DRC, LVS, equivalence with the RTL and
-between netlists, gate-level simulation and crossings among them. The
-`slack`, `rtl` and `drc` checks of that run failed only because their pending
-rows, now removed, still stood. Of the project's own checks, the scan flush,
-the four-state reset check, the clock report, the cell mix and the IR record
-passed or reported, and the floorplan check failed one item (core scan
-chains of 957 to 959 flops). Commit `512cde6` fixes that item and passes it
-in CI, so a layout built from later commits differs from run 11's in its
-scan order, and no `make signoff` run has been made on it yet.
+Run 13, `make signoff` from a clean checkout of commit `f3c0439`, passed every
+sign-off item of the block in the modes `func`, `shift` and `mbist` at SS, TT
+and FF: setup (+0.4 ps at SS), hold (+7.2 ps at FF), static IR drop (1.85% on
+VDD and 2.13% on VSS against 2.4%), slew, capacitance and clock slew, DRC, LVS,
+equivalence, gate-level simulation and crossings among them. Its verdict was
+still SIGNOFF FAIL, because that commit's pending list kept three rows under
+which nothing failed any more; commit `4830863` removes them. Run 14 rebuilds
+that commit for release 1.0, and its verdict is given below once it is known.
 
-The RTL is frozen at commit `c5819ee`. The full pass of run 11 and the
-coverage of the testbench (99.7% of lines, 99.8% of branches, measured in
-every CI run) called for no further RTL change, so an RTL change from here on
-needs a reason from a report, a review or a failing test.
+RELEASE_STATUS
+
+Two items stay open in `signoff/pending`, both rows of the project's own that
+no sign-off item reads. The Liberty models give the clock-to-output of seven
+`ring_o_data` ports 3.3 to 4.6 ps under the layout's own timing at SS,
+against 2 ps or 2%, so the project's Liberty check fails on them. And the
+locked register-file power of 2.0 mW is added by sign-off to each register
+file's own Liberty power, so the virus power reads 100.8 mW where the
+requirements give about 42 mW; the IR drop passes at the higher figure.
+
+The RTL is frozen at commit `c5819ee`. Runs 11 and 13 called for no RTL change,
+so an RTL change from here on needs a reason from a report, a review or a
+failing test.
 
 ## Targets and results
 
@@ -45,30 +44,35 @@ so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| `core_clk` setup at SS 0.63 V 100 C, 5% OCV | 943 ps, slack 0 or more | +7.2 ps (sign-off) | 11 |
-| Hold at SS, TT and FF | slack 0 or more | +8.6 ps at FF (sign-off) | 11 |
-| Clock skew, register-file clock pins included | 80 ps or less | 57.3 ps at SS (clock report), 53.8 ps (sign-off) | 11 |
-| Clock insertion delay | 350 ps or less | 326.2 ps at SS to the latest clock pin (clock report) | 11 |
-| Port registers from the mean arrival | 30 ps (sign-off bar 47.15 ps) | 29.4 ps at SS (clock report), 27.2 ps (sign-off) | 11 |
-| Clock pin slew at TT | 60 ps (sign-off) | 60.75 ps on 3 egress registers | 11 |
-| SLVT share of cells | 32% or less | 10.5% | 11 |
-| Static IR drop per rail, 1.25 x virus power | 3% (2.4% at 1.0 x) | 2.90% VDD, 2.53% VSS at 1.0 x, 101.0 mW (sign-off) | 11 |
-| Utilization, outline | 54%, 3:2 | 54.7%, 3:2 | 11 |
-| Ingress throughput, virus workload | 8,000 rows in 1,000 cycles | 8,000 (testbench) | 11 |
-| Placed cells | about 50,000 | 65,928 at placement, 86,340 with the tree, hold buffers and repair | 11 |
-| DRC, LVS, routing | clean | clean | 11 |
-| Mutants, coverage | 26 of 30, 14 of 20; 90% | 29 of 30, 17 of 20; 99.7% lines, 99.8% branches | 12 |
+| `core_clk` setup at SS 0.63 V 100 C, 5% OCV | 943 ps, slack 0 or more | +0.4 ps (sign-off) | 13 |
+| Hold at SS, TT and FF | slack 0 or more | +7.2 ps at FF (sign-off) | 13 |
+| Clock skew, register-file clock pins included | 80 ps or less | 47.9 ps at SS (sign-off) | 13 |
+| Clock insertion delay | 350 ps or less | 329.1 ps at SS to the latest clock pin (clock report) | 13 |
+| Port registers from the mean arrival | 30 ps (sign-off bar 47.15 ps) | 18.7 ps at SS (sign-off) | 13 |
+| Clock pin slew at TT | 60 ps (sign-off) | 54.4 ps | 13 |
+| Signal slew and capacitance | 0.32 ns, 23.04 fF (sign-off) | 0.264 ns, 16.4 fF at SS | 13 |
+| SLVT share of cells | 32% or less | 12.0% (cell mix) | 13 |
+| Static IR drop per rail, 1.25 x virus power | 3% (2.4% at 1.0 x) | 1.85% VDD, 2.13% VSS at 1.0 x, 100.8 mW (sign-off) | 13 |
+| Outline | 27,500 um2 or less, 3:2 | 27,119.2 um2, 201.69 x 134.46 um | 13 |
+| Utilization | 54% | 52.2% | 13 |
+| Ingress throughput, virus workload | 8,000 rows in 1,000 cycles | 8,000 (testbench) | 13 |
+| Placed cells | about 50,000 | 67,955 at placement, 75,861 in the final layout | 13 |
+| DRC, LVS, routing | clean | clean | 13 |
+| Mutants, coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 17 of 20; 99.7% lines, 99.8% branches | 13 |
 
 `BATCH` is 4. The first synthesis gave 64,698 cells at 4, 75,716 at 8 and
 108,703 at 16, so 4 is the size nearest the 50,000-cell estimate, and even
 there the block is about 30% larger than the estimate (run 01). With the
-tree, about 8,700 post-route hold buffers and repair, run 11 places 86,340
-cells. Nothing was cut or padded to approach the estimate.
+tree, hold buffers and repair, run 13 places 75,861 cells. Nothing was cut or
+padded to approach the estimate.
 
-The IR drop with the bump grid shifted by half a pitch is estimated at
-2.33% on VDD and 3.52% on VSS on run 11's layout, because the shifted VSS
-bumps leave the south band of register files unfed (`runs/ir.rst`). This is
-an estimate and not a sign-off figure.
+The utilization of the final layout is 52.2% against the 54% that sized the
+core, because run 13 has 10,479 fewer cells than run 11, most of them hold
+buffers that the scan order and the smaller post-route margin made needless. The core is sized from the
+synthesized area, so the outline stays as the locked goal allows.
+
+The IR drop with the bump grid shifted by half a pitch is an estimate, given
+in `runs/ir.rst` for each run, and not a sign-off figure.
 
 ## Documents
 
