@@ -9,9 +9,10 @@ its LEF abstract, feed it from the chip's bump grid and time it from its
 Liberty views. What is seen at the ports and registers is specified in
 "Sawfly-TOPK interface".
 
-The figures in this guide come from run 11 ("Run 11: make signoff from a
-clean checkout"), the latest full run, and each table names its source. Run
-11 is not signed off, and its open items are listed under Status.
+The figures in this guide come from run 13 ("Run 13: closure of the open
+sign-off items"), the latest complete ``make signoff`` run, made from commit
+``f3c0439``. Each table names its source. Run 13 passed every sign-off item,
+and the items that remain open are listed under Status.
 
 Outline
 -------
@@ -24,7 +25,7 @@ only.
    :header-rows: 1
 
    * - Figure
-     - Run 11
+     - Run 13
      - Source
    * - Die width
      - 201.690 um
@@ -39,7 +40,7 @@ only.
      - 197.370 x 130.140 um
      - Sign-off
    * - Utilization of the core
-     - 54.7%
+     - 52.2%
      - Sign-off
 
 Pins
@@ -54,7 +55,7 @@ Coordinates are from the block's lower-left corner.
    * - Edge
      - Ports
      - Layer
-     - Span in run 11's LEF abstract
+     - Span in run 13's LEF abstract
    * - West
      - ``s_axis_*`` (579 pins, about 0.22 um apart), lane 0 at the south, handshake pins between lanes 3 and 4
      - M4
@@ -79,10 +80,10 @@ Coordinates are from the block's lower-left corner.
      - ``core_rst_n``
      - M5
      - x = 197.68 um
-   * - Whole block
-     - ``VDD`` (33 straps) and ``VSS`` (32 straps), 2.0 um wide, VDD centred at x = 6 + 6k um and VSS at x = 9 + 6k um
+   * - Under the bump pads
+     - ``VDD`` (33 pieces) and ``VSS`` (16 pieces) of the 2.0 um straps, one for each whole strap that a pad covers, VDD straps centred at x = 6 + 6k um and VSS straps at x = 9 + 6k um
      - M9
-     - y = 2.151 to 132.309 um
+     - 16 um long, centred on the bumps under Bump grid, with the north row ending at y = 132.309 um
 
 Layers
 ~~~~~~
@@ -118,8 +119,9 @@ at the offsets below. Place each engine so that a chip VDD bump lies 25 um
 east and 25 um north of its lower-left corner. With the chip's VSS bumps
 25 um east and north of its VDD bumps, every bump then falls as in the
 table. Each pad covers three whole M9 straps of its own net (two at the
-VSS pads at x = 150 um), and sign-off feeds the grid where a pad covers a
-strap.
+VDD pads at x = 75 um and the VSS pads at x = 150 um), and sign-off feeds
+the grid where a pad covers a strap. These strap pieces are the ``VDD`` and
+``VSS`` pins of the LEF abstract.
 
 .. list-table::
    :header-rows: 1
@@ -143,24 +145,28 @@ and y) has been analysed, as an estimate with OpenROAD's power-grid
 analysis. With that shift the VSS bumps lie only at y = 75 and 125 um, so
 nothing feeds VSS near the south band of register files.
 
-.. list-table:: Worst static drop at the virus power, run 11
+.. list-table:: Worst static drop at the virus power, run 13
    :header-rows: 1
 
    * - Rail
      - Aligned, sign-off
      - Aligned, estimate
      - Shifted 25 um, estimate
-     - Worst point in all three
+     - Worst point
    * - VDD
-     - 2.90% (20.3 mV)
-     - 2.82% (19.74 mV)
-     - 2.33% (16.27 mV)
-     - ``clock_htree_ne_0`` at (148.068, 100.17) um
+     - 1.85% (13.0 mV)
+     - 1.77% (12.42 mV)
+     - 1.62% (11.36 mV)
+     - ``clock_sram_9`` at (148.338, 97.47) um when aligned, ``clock_sram_4`` at (173.718, 33.75) um when shifted
    * - VSS
-     - 2.53% (17.7 mV)
-     - 2.36% (16.50 mV)
-     - 3.52% (24.65 mV)
-     - ``clock_htree_se_0`` at (150.768, 37.26) um
+     - 2.13% (14.9 mV)
+     - 1.94% (13.60 mV)
+     - 3.10% (21.68 mV)
+     - ``clkbuf_3_5_0_heap.stage[7].level.next_clock`` at (148.176, 29.7) um in all three
+
+In run 13 the aligned grid meets the limit of 2.4% at the virus power on both
+rails. With the shift, VSS reaches 3.10% and misses it, so keep every engine
+on the alignment above.
 
 Power and IR drop
 -----------------
@@ -174,32 +180,35 @@ the testbench's virus workload over 1,000 core cycles at the typical corner
    :header-rows: 1
 
    * - Figure
-     - Run 11
+     - Run 13
      - Source
    * - Virus power, TT 0.7 V
-     - 101.0 mW
+     - 100.8 mW
      - Sign-off
    * - Virus power at 1.25 x
-     - 126.3 mW
+     - 126.0 mW
      - Scaled from sign-off
    * - Worst drop, VDD, at 1.0 x
-     - 2.90% (20.3 mV)
+     - 1.85% (13.0 mV)
      - Sign-off
    * - Worst drop, VSS, at 1.0 x
-     - 2.53% (17.7 mV)
+     - 2.13% (14.9 mV)
      - Sign-off
    * - Worst drop, VDD, at 1.25 x
-     - 3.63%
+     - 2.32%
      - Scaled from sign-off
    * - Worst drop, VSS, at 1.25 x
-     - 3.16%
+     - 2.67%
      - Scaled from sign-off
 
 Sign-off solves the block's grid with ideal supplies at the bump feed
 points. The drop in the bumps, the package and any chip-level grid above the
 block is not included and adds to the block's own drop, so the chip's IR
-budget must be shared out between the chip and the block. In run 11 the
-block alone takes more than the whole limit.
+budget must be shared out between the chip and the block. In run 13 the
+block alone takes 1.85% on VDD and 2.13% on VSS of the 2.4% at the virus
+power, which leaves 0.55% and 0.27% of the supply for the chip. The virus
+power counts each register file at more than the requirements give it, as
+Status explains, so the block's own drops above are pessimistic.
 
 Clocks
 ------
@@ -235,7 +244,7 @@ the mean arrival that the port budgets count from. Sign-off's register
 figures leave out the register-file clock pins. The clock report covers the slow
 and fast corners only.
 
-.. list-table:: ``core_clk`` tree, run 11 (ps)
+.. list-table:: ``core_clk`` tree, run 13 (ps)
    :header-rows: 1
    :widths: 40 12 12 12 24
 
@@ -245,62 +254,62 @@ and fast corners only.
      - FF
      - Source
    * - Insertion delay to the latest clock pin
-     - 326.2
+     - 329.1
      -
-     - 223.8
+     - 221.1
      - Clock report
    * - Earliest clock pin
-     - 268.9
+     - 277.2
      -
-     - 182.2
+     - 184.7
      - Clock report
    * - Mean arrival
-     - 298.3
+     - 300.7
      -
-     - 198.1
+     - 200.5
      - Clock report
    * - Skew
-     - 57.3
+     - 51.9
      -
-     - 41.6
+     - 36.4
      - Clock report
    * - Register-file clock pins
-     - 294.8 to 310.3
+     - 286.1 to 305.7
      -
-     - 192.0 to 202.4
+     - 191.1 to 200.0
      - Clock report
    * - Port register farthest from the mean
-     - 29.4
+     - 19.9
      -
-     - 18.3
+     - 19.4
      - Clock report
    * - Registers, earliest to latest
-     - 248.5 to 302.3
-     - 196.1 to 239.0
-     - 169.2 to 207.8
+     - 256.5 to 304.4
+     - 202.2 to 239.2
+     - 172.0 to 205.4
      - Sign-off
    * - Mean arrival at the registers
-     - 275.7
-     - 215.5
-     - 184.1
+     - 278.2
+     - 217.9
+     - 186.4
      - Sign-off
    * - Skew between registers
-     - 53.8
-     - 42.8
-     - 38.6
+     - 47.9
+     - 37.0
+     - 33.4
      - Sign-off
    * - Port register farthest from the mean
-     - 27.2
-     - 19.4
-     - 16.7
+     - 18.7
+     - 17.2
+     - 17.8
      - Sign-off
    * - Worst clock-pin slew
      -
-     - 60.75 (limit 60)
+     - 54.4 (limit 60)
      -
      - Sign-off
 
-.. list-table:: Mean arrival of the slow clocks, run 11, sign-off (ps)
+.. list-table:: Mean arrival of the slow clocks, run 13, sign-off (ps)
    :header-rows: 1
 
    * - Clock
@@ -308,13 +317,13 @@ and fast corners only.
      - TT
      - FF
    * - ``ring_clk``
-     - 67.5
-     - 49.8
-     - 40.5
+     - 68.0
+     - 50.1
+     - 40.7
    * - ``tap_tck``
-     - 115.2
-     - 81.3
-     - 63.4
+     - 114.6
+     - 80.9
+     - 63.1
 
 Port budgets
 ------------
@@ -440,8 +449,9 @@ The mode is set by the two test pins alone. Hold them steady within a mode.
 Scan chains
 ~~~~~~~~~~~
 
-The flow stitches the chains by placement, so their order and lengths can
-change from one build to the next. The TAP flip-flops are not scanned.
+The flow stitches the chains by placement and orders them again by clock
+leaf once the tree is built, so their order and lengths can change from one
+build to the next. The TAP flip-flops are not scanned.
 
 .. list-table::
    :header-rows: 1
@@ -450,12 +460,12 @@ change from one build to the next. The TAP flip-flops are not scanned.
      - Scan in
      - Scan out
      - Clock
-     - Flip-flops in run 11 (scan flush)
+     - Flip-flops in run 13 (scan flush)
    * - 0 to 15
      - ``test_si[15:0]``
      - ``test_so[15:0]``
      - ``core_clk``
-     - 957 to 959 each
+     - 959 each in chains 0 to 12, 958 each in chains 13 to 15
    * - 16
      - ``test_si[16]``
      - ``test_so[16]``
@@ -468,8 +478,8 @@ change from one build to the next. The TAP flip-flops are not scanned.
      - 15,424
 
 A chain may invert between its scan input and output, and the netlist shows
-which do. In run 11 every chain but chain 13 inverts. In builds after run 11
-every core chain holds 958 or 959 flip-flops.
+which do. In run 13 chains 13, 14 and 15 do not invert, and every other
+chain does.
 
 MBIST through the TAP
 ~~~~~~~~~~~~~~~~~~~~~
@@ -551,23 +561,41 @@ final layout, its extracted parasitics and the functional SDC with the
 driving cells removed. A driving cell on the clock pin would otherwise be
 counted into every arc of the model.
 
+The LEF abstract and the two Liberty models that go with this guide were
+built from run 13's final layout. The abstract is the same as run 11's, and
+the Liberty models are new with run 13.
+
 Status
 ------
 
-Run 11 is not signed off. These open items bear on integration:
+Run 13 passed every sign-off item. Its verdict still read SIGNOFF FAIL,
+because the pending list of commit ``f3c0439`` kept rows for the IR drop,
+the signal slew and the clock slew, although nothing failed under them any
+more. Those rows have since been removed. Two items remain open in the
+sign-off pending list, and both bear on integration:
 
 .. list-table::
    :header-rows: 1
+   :widths: 36 38 26
 
    * - Item
-     - Run 11
+     - Run 13
      - Limit
-   * - Static drop at the virus power
-     - 2.90% on VDD, 2.53% on VSS
-     - 2.4%
-   * - Clock-pin slew at TT, on 3 egress registers
-     - 60.75 ps
-     - 60 ps
-   * - Signal slew at SS, on 42 loads of one repair buffer
-     - 0.345 ns
-     - 0.32 ns
+   * - Clock-to-output of ``ring_o_data[4]`` to ``[10]`` in the Liberty models, against the layout's own timing at 5 fF
+     - Model 3.3 to 4.6 ps faster at SS, 2.0 to 2.4 ps faster at FF
+     - 2 ps or 2%
+   * - Power of each register file in the virus power
+     - 7.87 mW, its own Liberty power of 5.87 mW plus the locked 2.0 mW, so 100.8 mW for the block
+     - 2.0 mW, as the requirements state, which would put the block near 42 mW (estimate)
+
+The output buffers of the seven ``ring_o_data`` ports sit away from their
+pins, and the models leave the wire between buffer and pin out of their
+load. The models therefore give these outputs a few picoseconds less delay
+than the layout has, which is small against the ring's budget of 2.5 ns.
+Placing the buffers at their pins is a layout change that no run has made
+yet.
+
+The power row means that the virus power, and both static drops with it,
+overstate the block for chip planning. The drops pass at the higher power.
+"Run 13: closure of the open sign-off items", Static IR drop, gives the
+details.
