@@ -191,6 +191,12 @@ arc alone:
    LIBERTY CHECK FAIL
    liberty check fault: caught
 
+The Liberty check has no ``[[fault]]`` in the sign-off configuration. Sign-off
+plants a fault only where the check passes on a clean copy, and on run 13's
+layout the check fails on seven ``ring_o_data`` ports (``signoff/pending``),
+so a planted fault would show nothing. The bad model in ``tests/cases`` and
+``make check-liberty-fault`` stand in until the clean layout passes.
+
 Not checked
 -----------
 
