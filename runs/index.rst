@@ -140,12 +140,22 @@ fast corner. A dash means the stage did not produce the figure.
      - 0
      - 11,644.6
      - 75,861
+   * - 14 (release build, make signoff)
+     - 4
+     - final, whole sign-off run and release run
+     - +0.4
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 11,644.6
+     - 75,861
 
 Each run has a record beside this table, named after its number (``r01_batch.rst``
-to ``r13_closure.rst``). Runs 05, 06 and 12 made no layout, so they have no
+to ``r14_release.rst``). Runs 05, 06 and 12 made no layout, so they have no
 row. The IR record is ``ir.rst``, the hand-off views are recorded in
-``views.rst``, and ``signoff.csv`` holds the figures of the whole sign-off
-runs.
+``views.rst``, and ``signoff.csv`` holds the figures of the last whole sign-off
+run (run 14). Release 1.0 is described in ``release_1.0.rst``.
 
 RTL freeze
 ----------

@@ -325,3 +325,99 @@ its added 2.0 mW; ``scripts/ir_record.py`` writes this table from run 14 on):
 The clock tree rebuild of run 10 (commit ``81b79cb``) has no entry of its
 own: run 10 ran no sign-off IR check, and run 11 combines that tree with the
 grid change and the post-route repair.
+
+6_final.odb, sign-off run of 2026-12-25 23:49 UTC, commit 4830863 with local changes
+------------------------------------------------------------------------------------
+
+This is run 14, the release build. The local change is the runs/signoff.csv that the same run wrote with --record. Its layout is bit-identical to run 13's, and so are its figures. The power is the sign-off run's (100.84 mW at 0.7 V, SRAMs included). The estimates are OpenROAD's analyze_power_grid with the platform's layer resistances, fed at 16 um squares under the pads, and are not sign-off figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Source
+     - Worst drop (mV)
+     - Share of supply (%)
+     - Share at 1.25 x (%)
+     - Instance
+     - Location (um)
+   * - VDD
+     - sign-off
+     - 13.00
+     - 1.852
+     - 2.315
+     - ``clock_sram_9``
+     - (148.338, 97.47)
+   * - VSS
+     - sign-off
+     - 14.90
+     - 2.133
+     - 2.666
+     - ``clkbuf_3_5_0_heap.stage[7].level.next_clock``
+     - (148.176, 29.7)
+   * - VDD
+     - estimate, design bumps
+     - 12.42
+     - 1.774
+     - 2.217
+     - ``clock_sram_9``
+     - (148.338, 97.47)
+   * - VSS
+     - estimate, design bumps
+     - 13.60
+     - 1.943
+     - 2.429
+     - ``clkbuf_3_5_0_heap.stage[7].level.next_clock``
+     - (148.176, 29.7)
+   * - VDD
+     - estimate, bumps shifted 25 um in x and y
+     - 11.36
+     - 1.623
+     - 2.029
+     - ``clock_sram_4``
+     - (173.718, 33.75)
+   * - VSS
+     - estimate, bumps shifted 25 um in x and y
+     - 21.68
+     - 3.096
+     - 3.871
+     - ``clkbuf_3_5_0_heap.stage[7].level.next_clock``
+     - (148.176, 29.7)
+
+Power by group, from the sign-off run's instances (the register files with their added figure):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Instances
+     - Power (mW)
+     - Share (%)
+   * - register files
+     - 10
+     - 78.69
+     - 78.0
+   * - clock tree and gates
+     - 2,208
+     - 8.79
+     - 8.7
+   * - registers
+     - 15,491
+     - 8.54
+     - 8.5
+   * - logic
+     - 45,797
+     - 2.36
+     - 2.3
+   * - repair buffers
+     - 6,657
+     - 2.12
+     - 2.1
+   * - hold buffers
+     - 5,708
+     - 0.33
+     - 0.3
+   * - fill and taps
+     - 420,682
+     - 0.00
+     - 0.0

@@ -11,18 +11,19 @@ register ring on its own clock. One engine is one flat ASAP7 block, `topk`,
 at 943 ps (1.06 GHz) at the slow corner, with ten register-file macros,
 memory BIST and an IEEE 1149.1 test access port.
 
-![Routed layout of run 13](runs/route.png)
+![Routed layout of runs 13 and 14](runs/route.png)
 
-Run 13, `make signoff` from a clean checkout of commit `f3c0439`, passed every
-sign-off item of the block in the modes `func`, `shift` and `mbist` at SS, TT
-and FF: setup (+0.4 ps at SS), hold (+7.2 ps at FF), static IR drop (1.85% on
-VDD and 2.13% on VSS against 2.4%), slew, capacitance and clock slew, DRC, LVS,
-equivalence, gate-level simulation and crossings among them. Its verdict was
-still SIGNOFF FAIL, because that commit's pending list kept three rows under
-which nothing failed any more; commit `4830863` removes them. Run 14 rebuilds
-that commit for release 1.0, and its verdict is given below once it is known.
-
-RELEASE_STATUS
+The design is **signed off** by the `signoff` command. Release 1.0 is commit
+`4830863`. Run 14, `make signoff` from a clean checkout of that commit, built
+the block from RTL to GDS and the hand-off views and ended its sign-off run in
+the modes `func`, `shift` and `mbist` at SS, TT and FF with SIGNOFF PASS, and
+`signoff run signoff/topk.toml --release` on the same build also gave
+SIGNOFF PASS. Setup is met by 0.4 ps at SS and hold by 7.2 ps at FF, and the
+static IR drop is 1.85% on VDD and 2.13% on VSS against 2.4%. Run 14's layout
+is bit-identical to that of run 13, the closure run, so `make signoff`
+rebuilds the signed-off layout exactly. `make signoff` still exits with an
+error, because one of the project's own checks, the Liberty check, fails as
+described below. The release notes are in `runs/release_1.0.rst`.
 
 Two items stay open in `signoff/pending`, both rows of the project's own that
 no sign-off item reads. The Liberty models give the clock-to-output of seven
@@ -32,7 +33,13 @@ locked register-file power of 2.0 mW is added by sign-off to each register
 file's own Liberty power, so the virus power reads 100.8 mW where the
 requirements give about 42 mW; the IR drop passes at the higher figure.
 
-The RTL is frozen at commit `c5819ee`. Runs 11 and 13 called for no RTL change,
+Weaknesses that are not sign-off misses: setup has only 0.4 ps of margin, on
+a path through two 32-load fanout buffers that the placement fanout bound
+added; with the bumps shifted by half a pitch, the VSS drop is estimated at
+3.10%, so the block must sit on the bump grid as `doc/integration.rst`
+gives; and the cell count stays above the 50,000-cell estimate.
+
+The RTL is frozen at commit `c5819ee`. Runs 11, 13 and 14 called for no RTL change,
 so an RTL change from here on needs a reason from a report, a review or a
 failing test.
 
@@ -44,21 +51,21 @@ so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| `core_clk` setup at SS 0.63 V 100 C, 5% OCV | 943 ps, slack 0 or more | +0.4 ps (sign-off) | 13 |
-| Hold at SS, TT and FF | slack 0 or more | +7.2 ps at FF (sign-off) | 13 |
-| Clock skew, register-file clock pins included | 80 ps or less | 47.9 ps at SS (sign-off) | 13 |
-| Clock insertion delay | 350 ps or less | 329.1 ps at SS to the latest clock pin (clock report) | 13 |
-| Port registers from the mean arrival | 30 ps (sign-off bar 47.15 ps) | 18.7 ps at SS (sign-off) | 13 |
-| Clock pin slew at TT | 60 ps (sign-off) | 54.4 ps | 13 |
-| Signal slew and capacitance | 0.32 ns, 23.04 fF (sign-off) | 0.264 ns, 16.4 fF at SS | 13 |
-| SLVT share of cells | 32% or less | 12.0% (cell mix) | 13 |
-| Static IR drop per rail, 1.25 x virus power | 3% (2.4% at 1.0 x) | 1.85% VDD, 2.13% VSS at 1.0 x, 100.8 mW (sign-off) | 13 |
-| Outline | 27,500 um2 or less, 3:2 | 27,119.2 um2, 201.69 x 134.46 um | 13 |
-| Utilization | 54% | 52.2% | 13 |
-| Ingress throughput, virus workload | 8,000 rows in 1,000 cycles | 8,000 (testbench) | 13 |
-| Placed cells | about 50,000 | 67,955 at placement, 75,861 in the final layout | 13 |
-| DRC, LVS, routing | clean | clean | 13 |
-| Mutants, coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 17 of 20; 99.7% lines, 99.8% branches | 13 |
+| `core_clk` setup at SS 0.63 V 100 C, 5% OCV | 943 ps, slack 0 or more | +0.4 ps (sign-off) | 13, 14 |
+| Hold at SS, TT and FF | slack 0 or more | +7.2 ps at FF (sign-off) | 13, 14 |
+| Clock skew, register-file clock pins included | 80 ps or less | 47.9 ps at SS (sign-off) | 13, 14 |
+| Clock insertion delay | 350 ps or less | 329.1 ps at SS to the latest clock pin (clock report) | 13, 14 |
+| Port registers from the mean arrival | 30 ps (sign-off bar 47.15 ps) | 18.7 ps at SS (sign-off) | 13, 14 |
+| Clock pin slew at TT | 60 ps (sign-off) | 54.4 ps | 13, 14 |
+| Signal slew and capacitance | 0.32 ns, 23.04 fF (sign-off) | 0.264 ns, 16.4 fF at SS | 13, 14 |
+| SLVT share of cells | 32% or less | 12.0% (cell mix) | 13, 14 |
+| Static IR drop per rail, 1.25 x virus power | 3% (2.4% at 1.0 x) | 1.85% VDD, 2.13% VSS at 1.0 x, 100.8 mW (sign-off) | 13, 14 |
+| Outline | 27,500 um2 or less, 3:2 | 27,119.2 um2, 201.69 x 134.46 um | 13, 14 |
+| Utilization | 54% | 52.2% | 13, 14 |
+| Ingress throughput, virus workload | 8,000 rows in 1,000 cycles | 8,000 (testbench) | 13, 14 |
+| Placed cells | about 50,000 | 67,955 at placement, 75,861 in the final layout | 13, 14 |
+| DRC, LVS, routing | clean | clean | 13, 14 |
+| Mutants, coverage | 26 of 30, 14 of 20; 90% | 29 of 30, 17 of 20; 99.7% lines, 99.8% branches | 14 |
 
 `BATCH` is 4. The first synthesis gave 64,698 cells at 4, 75,716 at 8 and
 108,703 at 16, so 4 is the size nearest the 50,000-cell estimate, and even
@@ -82,6 +89,7 @@ in `runs/ir.rst` for each run, and not a sign-off figure.
 | [doc/plan.rst](doc/plan.rst) | The specification: heap algorithm, pipeline, clocking, modes, floorplan, clock tree and budgets |
 | [doc/integration.rst](doc/integration.rst) | Outline, pins, layers, bump alignment, power, clock insertion, port budgets, resets, test access and hand-off views for the chip |
 | [doc/design_review.rst](doc/design_review.rst) | Review findings, their fixes and the tests that cover them |
+| [runs/release_1.0.rst](runs/release_1.0.rst) | Release 1.0: the commit, the views and their checksums, open items |
 | [runs/index.rst](runs/index.rst) | Table of flow runs and a record of each run that decided something |
 | [signoff/pending](signoff/pending) | Every sign-off item that is not met yet, with its figure |
 
@@ -99,11 +107,8 @@ The project needs these installed tools, used where they lie:
 
 `make ci` runs what CI runs, from the repository root with the installed
 tools. `.ci/run` installs the packages it uses and then calls it. It stops at
-the first failure. It took 1,039 s (about 17 minutes) in a fresh clone of
-commit `512cde6` with an empty HOME, at the flow's six threads. Run 12
-added a testbench run, which made the source checks 41 s longer at three
-threads (331 s against 290 s). CI should therefore take about 18 minutes now,
-an estimate that no fresh clone has measured yet.
+the first failure. It passed in 969 s (about 16 minutes) in a fresh clone of
+commit `4830863` with an empty HOME, at the flow's six threads.
 
 | Step | Command | What it shows |
 |---|---|---|
@@ -118,8 +123,8 @@ hand-off views, runs `signoff run signoff/topk.toml --record` (which writes
 scan check, the scan flush through every chain, the four-state reset check,
 the clock report at each corner and mode, the SLVT share and final
 utilization, the IR record, and the Liberty models against the layout's own
-port timing. It took about 2.5 hours in run 11 (flow 103
-minutes, sign-off 35 minutes, then the checks), so it runs outside CI. What
+port timing. It took about 2 hours in run 13 (flow 76 minutes, sign-off 32
+minutes, then the checks), so it runs outside CI. What
 is not met yet is listed with its figure in `signoff/pending`.
 
 The sign-off run's faults check plants a `[[fault]]` of `signoff/topk.toml` in
