@@ -107,7 +107,9 @@ load_ff = 5
 figure = "bench_virus_rows_per_kcycle"
 min = 8000
 
-# Outline, a 3:2 rectangle at 54% utilization of the final layout, from the cell area at RTL freeze
+# Outline, a 3:2 rectangle at 54% utilization of the final layout
+# At the final layout's measured cell, tap and macro area (about 13,400 um2), 54% gives a
+# die of about 26,230 um2; the bound leaves one step of the row grid above it.
 [[goal]]
 figure = "die_area_um2"
-max = 27500
+max = 26500
