@@ -11,6 +11,7 @@
     "rtl/topk_heap.sv",
     "rtl/topk_heap_flops.sv",
     "rtl/topk_heap_level.sv",
+    "rtl/topk_heap_select.sv",
     "rtl/topk_heap_states.sv",
     "rtl/topk_ingress.sv",
     "rtl/topk_mbist.sv",

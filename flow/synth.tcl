@@ -22,11 +22,20 @@ read_slang -D SYNTHESIS --compat=vcs --ignore-assertions --keep-hierarchy \
 setattr -unset init
 hierarchy -check -top $top
 
+# The heap level copies its select on purpose (topk_heap_select), one copy for each
+# slice of the entry. The copies are equal logic, which ABC would merge into one
+# net of the old fanout, so each stays a module of its own until mapping is done.
+setattr -mod -set keep_hierarchy 1 topk_heap_select topk_heap_select\$*
+
 # Map arrays to word-wide flip-flops before the generic passes, without merging
 # neighbouring words into wide ports, so that each flip-flop keeps its RTL name
 # (array[word][bit]) and sign-off can pair it with the RTL's register.
 yosys proc
 memory -nowiden
+
+# Registers that the RTL copies on purpose carry (* keep *), and would otherwise be
+# merged into one: keep the flip-flops that drive them.
+setattr -set keep 1 a:keep %ci1 t:\$dff %i
 
 # State machines keep the RTL's encoding (-nofsm), which the RTL comparison needs.
 # Keep the top-level units apart for the area breakdown
@@ -80,6 +89,11 @@ puts $channel "set_load $::env(ABC_LOAD)"
 close $channel
 set abc_script "+&get -n;&st;&dch;&nf;&st;&syn2;&if -g -K 6;&synch2;&nf;&st;&syn2;&if -g -K 6;&synch2;&nf;&put;buffer -c;topo;stime -c;upsize -c;dnsize -c"
 abc -script $abc_script {*}$lib_args {*}$dont_use_args -constr $constraints -D $::env(CLOCK_PERIOD)
+
+# Flatten the kept select copies, now that no pass can merge them
+setattr -mod -unset keep_hierarchy topk_heap_select topk_heap_select\$*
+flatten
+hierarchy -top $top
 
 # Clean up and tie constants
 splitnets

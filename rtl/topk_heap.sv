@@ -58,6 +58,8 @@ module topk_heap
   logic [ENTRY_W-1:0]   next_sibling [LEVELS];
   logic [1:0]           next_sibling_state [LEVELS];
   logic                 write_valid [LEVELS];
+  logic [HEAP_COPIES-1:0]      copy_valid [LEVELS];
+  logic [HEAP_COPIES-1:0][6:0] copy_word [LEVELS];
   logic [6:0]           write_word [LEVELS];
   logic [PAIR_W-1:0]    write_data [LEVELS];
   logic [3:0]           write_state [LEVELS];
@@ -152,23 +154,23 @@ module topk_heap
   for (genvar l = 0; l < LEVELS; l++) begin : stage
     logic [PAIR_W-1:0] child_data;
     logic [3:0]        child_state;
-    logic              forward_valid;
-    logic [6:0]        forward_word;
+    logic [HEAP_COPIES-1:0]      forward_valid;
+    logic [HEAP_COPIES-1:0][6:0] forward_word;
     logic [PAIR_W-1:0] forward_data;
     logic [3:0]        forward_state;
 
     if (l < LEVELS - 1) begin : inner
       assign child_data = read_data[l+1];
       assign child_state = read_state[l+1];
-      assign forward_valid = write_valid[l+1];
-      assign forward_word = write_word[l+1];
+      assign forward_valid = copy_valid[l+1];
+      assign forward_word = copy_word[l+1];
       assign forward_data = write_data[l+1];
       assign forward_state = write_state[l+1];
     end else begin : leaf
       assign child_data = '0;
       assign child_state = {ST_VOID, ST_VOID};
-      assign forward_valid = 1'b0;
-      assign forward_word = 7'd0;
+      assign forward_valid = '0;
+      assign forward_word = '0;
       assign forward_data = '0;
       assign forward_state = {ST_VOID, ST_VOID};
     end
@@ -200,6 +202,8 @@ module topk_heap
       .write_word         (write_word[l]),
       .write_data         (write_data[l]),
       .write_state        (write_state[l]),
+      .copy_valid         (copy_valid[l]),
+      .copy_word          (copy_word[l]),
       .ahead_valid        (ahead_valid[l]),
       .ahead_base         (ahead_base[l]),
       .ahead_choice       (ahead_choice[l]),

@@ -22,9 +22,10 @@ module topk_heap_level
   input  logic [2*ENTRY_W-1:0] child_data,
   input  logic [3:0]           child_state,
 
-  // Pair written to the level below in the previous cycle
-  input  logic                 forward_valid,
-  input  logic [6:0]           forward_word,
+  // Pair written to the level below in the previous cycle, with the valid and
+  // word in copies, one for each slice of the pair
+  input  logic [HEAP_COPIES-1:0]      forward_valid,
+  input  logic [HEAP_COPIES-1:0][6:0] forward_word,
   input  logic [2*ENTRY_W-1:0] forward_data,
   input  logic [3:0]           forward_state,
 
@@ -39,6 +40,10 @@ module topk_heap_level
   output logic [6:0]           write_word,
   output logic [2*ENTRY_W-1:0] write_data,
   output logic [3:0]           write_state,
+
+  // Copies of write_valid and write_word for the level above's forwarding hit
+  output logic [HEAP_COPIES-1:0]      copy_valid,
+  output logic [HEAP_COPIES-1:0][6:0] copy_word,
 
   // Read of the level two below, at the smaller child's word
   output logic                 ahead_valid,
@@ -56,6 +61,7 @@ module topk_heap_level
 
   localparam logic [7:0] INDEX_MASK = 8'((9'd1 << LEVEL) - 9'd1);
   localparam bit HAS_CHILDREN = (LEVEL < HEAP_LEVELS - 1);
+  localparam int SLICE_W = ENTRY_W / HEAP_COPIES;
 
   // Order EMPTY, then ROW by transformed key, then VOID
   function automatic logic ranks_below(input logic [1:0] state_a, input logic [KEY_W-1:0] key_a,
@@ -66,7 +72,7 @@ module topk_heap_level
   endfunction
 
   logic [7:0]           index;
-  logic                 forward_hit;
+  logic [HEAP_COPIES-1:0] forward_hit;
   logic [2*ENTRY_W-1:0] pair;
   logic [3:0]           pair_state;
   logic [ENTRY_W-1:0]   left;
@@ -74,6 +80,7 @@ module topk_heap_level
   logic [1:0]           left_state;
   logic [1:0]           right_state;
   logic [KEY_W-1:0]     entry_key;
+  logic                 right_key_lower;
   logic                 right_smaller;
   logic                 left_below_entry;
   logic                 right_below_entry;
@@ -93,10 +100,16 @@ module topk_heap_level
   assign entry_key = op_entry[ENTRY_W-1:ROW_W];
 
   // The operation two cycles ahead writes the level below one cycle after this pair
-  // was read, so take its registered write data when the words match
-  assign forward_hit = forward_valid && (forward_word == index[6:0]);
-  assign pair = forward_hit ? forward_data : child_data;
-  assign pair_state = forward_hit ? forward_state : child_state;
+  // was read, so take its registered write data when the words match. Each copy of
+  // the hit selects one slice of both entries; the last copy also selects the states.
+  for (genvar c = 0; c < HEAP_COPIES; c++) begin : forward
+    assign forward_hit[c] = forward_valid[c] && (forward_word[c] == index[6:0]);
+    assign pair[c*SLICE_W +: SLICE_W] = forward_hit[c] ? forward_data[c*SLICE_W +: SLICE_W]
+                                                       : child_data[c*SLICE_W +: SLICE_W];
+    assign pair[ENTRY_W + c*SLICE_W +: SLICE_W] = forward_hit[c] ? forward_data[ENTRY_W + c*SLICE_W +: SLICE_W]
+                                                                 : child_data[ENTRY_W + c*SLICE_W +: SLICE_W];
+  end
+  assign pair_state = forward_hit[HEAP_COPIES-1] ? forward_state : child_state;
 
   assign left = pair[ENTRY_W-1:0];
   assign right = pair[2*ENTRY_W-1:ENTRY_W];
@@ -104,7 +117,9 @@ module topk_heap_level
   assign right_state = pair_state[3:2];
 
   // Compare the three candidates in parallel
-  assign right_smaller = ranks_below(right_state, right[ENTRY_W-1:ROW_W], left_state, left[ENTRY_W-1:ROW_W]);
+  assign right_key_lower = right[ENTRY_W-1:ROW_W] < left[ENTRY_W-1:ROW_W];
+  assign right_smaller = (right_state < left_state) ||
+                         ((right_state == ST_ROW) && (left_state == ST_ROW) && right_key_lower);
   assign left_below_entry = ranks_below(left_state, left[ENTRY_W-1:ROW_W], op_state, entry_key);
   assign right_below_entry = ranks_below(right_state, right[ENTRY_W-1:ROW_W], op_state, entry_key);
 
@@ -114,7 +129,30 @@ module topk_heap_level
   assign take_entry = !(take_left || take_right);
   assign moves = !take_entry;
 
-  assign node = ({ENTRY_W{take_entry}} & op_entry) | ({ENTRY_W{take_left}} & left) | ({ENTRY_W{take_right}} & right);
+  // The entry's node and sibling multiplexers take the select from copies of their own
+  // (topk_heap_select), each for one slice. A level without children keeps the entry.
+  logic [ENTRY_W-1:0] sibling;
+  if (HAS_CHILDREN) begin : select
+    for (genvar c = 0; c < HEAP_COPIES; c++) begin : copy
+      topk_heap_select #(
+        .W (SLICE_W)
+      ) slice (
+        .left_state        (left_state),
+        .right_state       (right_state),
+        .right_key_lower   (right_key_lower),
+        .left_below_entry  (left_below_entry),
+        .right_below_entry (right_below_entry),
+        .entry             (op_entry[c*SLICE_W +: SLICE_W]),
+        .left              (left[c*SLICE_W +: SLICE_W]),
+        .right             (right[c*SLICE_W +: SLICE_W]),
+        .node              (node[c*SLICE_W +: SLICE_W]),
+        .sibling           (sibling[c*SLICE_W +: SLICE_W])
+      );
+    end
+  end else begin : keep_entry
+    assign node = op_entry;
+    assign sibling = right;
+  end
   assign node_state = ({2{take_entry}} & op_state) | ({2{take_left}} & left_state) | ({2{take_right}} & right_state);
 
   // Place the node beside its sibling
@@ -142,6 +180,34 @@ module topk_heap_level
     end else begin
       write_valid <= load;
     end
+  end
+
+  // Copies of write_valid and write_word, each driving one forwarding hit of the
+  // level above. Synthesis keeps each copy (keep), as they are equal registers.
+  if (LEVEL > 0) begin : copies
+    for (genvar c = 0; c < HEAP_COPIES; c++) begin : copy
+      (* keep *) logic       valid;
+      (* keep *) logic [6:0] word;
+
+      always_ff @(posedge clk) begin
+        if (rst || clear) begin
+          valid <= 1'b0;
+        end else begin
+          valid <= load;
+        end
+      end
+
+      always_ff @(posedge write_clock) begin
+        word <= drain_write ? drain_word : 7'(index >> 1);
+      end
+
+      assign copy_valid[c] = valid;
+      assign copy_word[c] = word;
+    end
+  end else begin : no_copies
+    // Level 0 has no level above
+    assign copy_valid = '0;
+    assign copy_word = '0;
   end
 
   always_ff @(posedge write_clock) begin
@@ -185,7 +251,7 @@ module topk_heap_level
     next_entry <= op_entry;
     next_state <= op_state;
     next_index <= {index[6:0], right_smaller};
-    next_sibling <= right_smaller ? left : right;
+    next_sibling <= sibling;
     next_sibling_state <= right_smaller ? left_state : right_state;
   end
 

@@ -14,6 +14,10 @@ package topk_pkg;
   localparam int SLOT_W = 9;
   localparam int COUNT_W = 10;
 
+  // Copies of each level's forwarding registers and of its select, each serving
+  // ENTRY_W / HEAP_COPIES bits of both entries of a pair
+  localparam int HEAP_COPIES = 4;
+
   // Slot states, in compare order
   localparam logic [1:0] ST_EMPTY = 2'b00;
   localparam logic [1:0] ST_ROW = 2'b01;
