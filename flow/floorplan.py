@@ -55,18 +55,27 @@ margin = float(os.environ["CORE_MARGIN"])
 tap_master = design.getTech().getDB().findMaster(os.environ["TAP_CELL"])
 tap_area = tap_master.getWidth() * tap_master.getHeight() / dbu / dbu
 tap_distance = float(os.environ["TAP_DISTANCE"])
+# Solve for the core height of a die at the aspect ratio, whose core is
+# aspect * height + 2 * margin * (aspect - 1) wide
+extra_width = 2 * margin * (aspect - 1)
+
+
+def core_height_for(area):
+    return (-extra_width + math.sqrt(extra_width ** 2 + 4 * aspect * area)) / (2 * aspect)
+
+
 core_area = (cell_area + macro_area) / utilization
 for _ in range(3):
-    core_height = math.sqrt(core_area / aspect)
+    core_height = core_height_for(core_area)
     rows = core_height / ROW_HEIGHT
-    taps = rows * (aspect * core_height / tap_distance + 2)
+    taps = rows * ((aspect * core_height + extra_width) / tap_distance + 2)
     core_area = (cell_area + macro_area + taps * tap_area) / utilization
 
 # Snap to whole rows and sites
 # An even row count keeps the die at exactly 3:2 with the margin on the site grid.
 # Of the two nearest even counts, take the one closer to the target utilization.
 used = cell_area + macro_area + taps * tap_area
-ideal_rows = math.sqrt(core_area / aspect) / ROW_HEIGHT
+ideal_rows = core_height_for(core_area) / ROW_HEIGHT
 candidates = []
 for rows in (2 * math.floor(ideal_rows / 2), 2 * math.ceil(ideal_rows / 2)):
     die_height = round(rows * ROW_HEIGHT + 2 * margin, 3)

@@ -116,7 +116,7 @@ for name, left_column, right_column in channels:
 pitch = float(os.environ["BUMP_PITCH"])
 die = block.getDieArea()
 bump_x = [25 + pitch * i for i in range(20) if 25 + pitch * i + 8 <= die.xMax() / dbu]
-bump_y = [25 + pitch * j for j in range(20) if 25 + pitch * j + 8 <= die.yMax() / dbu]
+bump_y = [24 + pitch * j for j in range(20) if 24 + pitch * j + 8 <= die.yMax() / dbu]
 
 
 def shares(value, bumps):

@@ -24,6 +24,38 @@ foreach port {test_se test_mode} {
 # repair can add hold delay behind the inputs
 buffer_ports
 
+# Move each port buffer to its pin
+# The Liberty models take the port's load at the buffer's pin, so a buffer left
+# inside the core adds a wire that the models don't see. The buffer is found as the
+# one cell on the port's net, and the detailed placer legalizes it beside the pin.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+    continue
+  }
+  set iterms [$net getITerms]
+  if { [llength $iterms] != 1 } {
+    continue
+  }
+  set inst [[lindex $iterms 0] getInst]
+  set master [$inst getMaster]
+  if { ![string match BUF* [$master getName]] } {
+    continue
+  }
+  set pin [$bterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [$master getWidth] / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2 - [$master getHeight] / 2}]
+  set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
+  set y [expr {max([$core yMin], min($y, [$core yMax] - [$master getHeight]))}]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  incr moved
+}
+puts "resize: $moved port buffers moved to their pins"
+
 # Repair slew, capacitance and fanout, with margins for routing
 # Run 11 left a repair buffer with 75 loads, whose routed slew reached 0.345 ns
 # against the 0.32 ns limit. A fanout bound splits such nets here, and the margins

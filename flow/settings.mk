@@ -48,12 +48,12 @@ export UNITS := topk_ingress topk_prefilter topk_survivor_fifo topk_bitonic_sort
 
 # Floorplan
 # UTILIZATION is the final layout's, so the core is sized for the synthesized cell
-# area times AREA_GROWTH. In the first routed BATCH 4 run the cells grew from
-# 10,197.6 um2 after the scan swap to 11,801.6 um2 in the final layout (1.157):
-# placement repair and port buffers 2%, the clock tree stage 13% (11,818 hold
-# buffers, most on scan links), global-route repair 0.4%.
+# area times AREA_GROWTH. In runs 13 and 14 the cells grew from 10,311.0 um2 after
+# the scan swap to 11,644.6 um2 in the final layout (1.129): placement repair and
+# port buffers 3.7%, the clock tree stage 7.7%, global-route repair 0.2% and the
+# post-route stage 0.9%.
 export UTILIZATION := 0.54
-export AREA_GROWTH := 1.16
+export AREA_GROWTH := 1.13
 export ASPECT := 1.5
 export CORE_MARGIN := 2.16
 export BUMP_PITCH := 50
