@@ -10,11 +10,13 @@ ROOT = Path(__file__).resolve().parent.parent
 SLVT_LIMIT_PCT = 32.0
 UTILIZATION_PCT = 54.0
 
-# The floorplan sizes the core for 54% of the area expected at the end of the flow,
-# and snaps it to an even number of rows, about 0.2 points a step. Two points cover
-# that step and the error of the growth estimate (about 4% of the cell area).
-# Beyond that the core should be sized again.
-UTILIZATION_TOLERANCE_PCT = 2.0
+# The floorplan sizes the core for 54% of the area expected at the end of the flow
+# and snaps it to an even number of rows, 0.45 points a step at this size, so the
+# snap leaves up to 0.23 points. The tap estimate counts rows under the macros
+# (0.08 points), and the growth factor is rounded from 1.129 (0.03 points). Half a
+# point covers these and about 0.3% of cell area of growth that differs from run to
+# run. Beyond that the growth factor should be measured again.
+UTILIZATION_TOLERANCE_PCT = 0.5
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.001
 
