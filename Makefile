@@ -128,7 +128,7 @@ $(OUT)/3_2_scan.odb: $(STAMPS)/scan
 
 # Electrical repair
 $(STAMPS)/resize: $(OUT)/3_2_scan.odb FORCE
-	@$(STAMP) $@ $< $(SDC) flow/resize.tcl flow/load.tcl =$(MAX_FANOUT) =$(SLEW_MARGIN) =$(CAP_MARGIN)
+	@$(STAMP) $@ $< $(SDC) flow/resize.tcl flow/load.tcl =$(SLEW_MARGIN) =$(CAP_MARGIN) =$(SETUP_MARGIN)
 
 $(OUT)/3_3_resize.odb: $(STAMPS)/resize
 	$(call run_stage,3_3_resize,INPUT_DB=$(OUT)/3_2_scan.odb OUTPUT_DB=$@ $(OPENROAD) flow/resize.tcl)
@@ -171,7 +171,7 @@ $(OUT)/4_cts.odb: $(STAMPS)/cts
 # Global route, repair and antennas
 $(STAMPS)/grt: $(OUT)/4_cts.odb FORCE
 	@$(STAMP) $@ $< $(SDC) flow/grt.tcl flow/area_report.tcl flow/load.tcl "=$(REPAIR_CORNERS)" \
-	  =$(ROUTING_LAYERS) =$(TRUNK_LAYERS) "=$(LAYER_ADJUSTMENTS)" =$(MAX_FANOUT) =$(SLEW_MARGIN) =$(CAP_MARGIN) =$(SETUP_MARGIN) =$(HOLD_MARGIN) "=$(FAST_LIBS)"
+	  =$(ROUTING_LAYERS) =$(TRUNK_LAYERS) "=$(LAYER_ADJUSTMENTS)" =$(SLEW_MARGIN) =$(CAP_MARGIN) =$(SETUP_MARGIN) =$(HOLD_MARGIN) "=$(FAST_LIBS)"
 
 $(OUT)/5_1_grt.odb: $(STAMPS)/grt
 	$(call run_stage,5_1_grt,INPUT_DB=$(OUT)/4_cts.odb OUTPUT_DB=$@ REPORTS=$(REPORTS) CORNERS="$(REPAIR_CORNERS)" $(OPENROAD_ROUTE) flow/grt.tcl)

@@ -27,7 +27,6 @@ report_tns -digits 1
 # Repair setup, then hold, on the routed parasitics
 # The placer moves only what repair changed, and those nets are routed again.
 global_route -start_incremental
-set_max_fanout $::env(MAX_FANOUT) [current_design]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20

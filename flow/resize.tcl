@@ -56,11 +56,10 @@ foreach bterm [$block getBTerms] {
 }
 puts "resize: $moved port buffers moved to their pins"
 
-# Repair slew, capacitance and fanout, with margins for routing
-# Run 11 left a repair buffer with 75 loads, whose routed slew reached 0.345 ns
-# against the 0.32 ns limit. A fanout bound splits such nets here, and the margins
-# leave room for routed wires.
-set_max_fanout $::env(MAX_FANOUT) [current_design]
+# Repair slew and capacitance, with margins for routed wires
+# No fanout bound is set. A bound of 32 chained weak buffers on every wide select
+# and took the worst path from -94 to -273 ps before repair (run 15); routed slew
+# is repaired after routing instead.
 estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 foreach {port value} $held {
@@ -70,7 +69,7 @@ estimate_parasitics -placement
 
 # Repair setup on the worst paths
 # Most of the gain is Vt swaps on a few hundred cells, well inside the SLVT cap.
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes 10
 
 # Report timing and area
 report_worst_slack -max -digits 1

@@ -51,9 +51,11 @@ export UNITS := topk_ingress topk_prefilter topk_survivor_fifo topk_bitonic_sort
 # area times AREA_GROWTH. In runs 13 and 14 the cells grew from 10,311.0 um2 after
 # the scan swap to 11,644.6 um2 in the final layout (1.129): placement repair and
 # port buffers 3.7%, the clock tree stage 7.7%, global-route repair 0.2% and the
-# post-route stage 0.9%.
+# post-route stage 0.9%. Without the placement fanout bound, placement repair adds
+# 1.3 points less (run 15's placed design, 10,618.5 against 10,874.4 um2), hence
+# 1.12.
 export UTILIZATION := 0.54
-export AREA_GROWTH := 1.13
+export AREA_GROWTH := 1.12
 export ASPECT := 1.5
 export CORE_MARGIN := 2.16
 export BUMP_PITCH := 50
@@ -80,9 +82,13 @@ export PDN_M5_PITCH := 5.4
 export PLACE_DENSITY := 0.62
 
 # Electrical repair, in percent of the Liberty limits
-export MAX_FANOUT := 32
 export SLEW_MARGIN := 20
 export CAP_MARGIN := 10
+
+# Setup repair margin of placement, the clock tree and global routing, in ps
+# Sign-off reads the post-route stage's slack, and that stage only sizes cells, so
+# the earlier stages keep 20 ps for routing and the tree to spend.
+export SETUP_MARGIN := 20
 export ROUTING_LAYERS := M2-M7
 export SCAN_CHAINS_CORE := 16
 
@@ -109,7 +115,6 @@ export CLOCK_TARGET_LATENCY := 325
 export CLOCK_DELAY_STEP := 18
 # Register clock pin slew at the slow corner on placement estimates, for 60 ps at TT
 export CLOCK_PIN_SLEW := 55
-export SETUP_MARGIN := 5
 # Hold inside a block reads a few ps worse in flat timing at the top, hence the margin.
 export HOLD_MARGIN := 5
 
