@@ -128,7 +128,7 @@ $(OUT)/3_2_scan.odb: $(STAMPS)/scan
 
 # Electrical repair
 $(STAMPS)/resize: $(OUT)/3_2_scan.odb FORCE
-	@$(STAMP) $@ $< $(SDC) flow/resize.tcl flow/load.tcl =$(SLEW_MARGIN) =$(CAP_MARGIN) =$(SETUP_MARGIN)
+	@$(STAMP) $@ $< $(SDC) flow/resize.tcl flow/repair_procs.tcl flow/load.tcl =$(SLEW_MARGIN) =$(CAP_MARGIN) =$(SETUP_MARGIN)
 
 $(OUT)/3_3_resize.odb: $(STAMPS)/resize
 	$(call run_stage,3_3_resize,INPUT_DB=$(OUT)/3_2_scan.odb OUTPUT_DB=$@ $(OPENROAD) flow/resize.tcl)
@@ -159,7 +159,7 @@ CLOCK_SETTINGS = "=$(REPAIR_CORNERS)" =$(CLOCK_LAYERS) =$(CLOCK_WIRE_LAYER) =$(C
   =$(CLOCK_GATE_TAP_SINKS) =$(CLOCK_TAP_FANOUT) =$(CLOCK_SPREAD_RADIUS) =$(CLOCK_SPREAD_GAP) =$(CLOCK_GATE_GROUP) =$(CLOCK_PORT_WINDOW) =$(CLOCK_SRAM_BUFFER) =$(CLOCK_TARGET_LATENCY) =$(CLOCK_DELAY_BUFFER) =$(CLOCK_DELAY_STEP) =$(CLOCK_PIN_SLEW) =$(SETUP_MARGIN) =$(HOLD_MARGIN) "=$(FAST_LIBS)"
 
 $(STAMPS)/cts: $(OUT)/3_place.odb FORCE
-	@$(STAMP) $@ $< $(SDC) flow/cts.tcl flow/clock_procs.tcl flow/scan_order.tcl flow/clock_report.tcl flow/area_report.tcl \
+	@$(STAMP) $@ $< $(SDC) flow/cts.tcl flow/repair_procs.tcl flow/clock_procs.tcl flow/scan_order.tcl flow/clock_report.tcl flow/area_report.tcl \
 	  flow/load.tcl $(CLOCK_SETTINGS)
 
 $(OUT)/4_cts.odb: $(STAMPS)/cts
@@ -170,7 +170,7 @@ $(OUT)/4_cts.odb: $(STAMPS)/cts
 
 # Global route, repair and antennas
 $(STAMPS)/grt: $(OUT)/4_cts.odb FORCE
-	@$(STAMP) $@ $< $(SDC) flow/grt.tcl flow/area_report.tcl flow/load.tcl "=$(REPAIR_CORNERS)" \
+	@$(STAMP) $@ $< $(SDC) flow/grt.tcl flow/repair_procs.tcl flow/area_report.tcl flow/load.tcl "=$(REPAIR_CORNERS)" \
 	  =$(ROUTING_LAYERS) =$(TRUNK_LAYERS) "=$(LAYER_ADJUSTMENTS)" =$(SLEW_MARGIN) =$(CAP_MARGIN) =$(SETUP_MARGIN) =$(HOLD_MARGIN) "=$(FAST_LIBS)"
 
 $(OUT)/5_1_grt.odb: $(STAMPS)/grt

@@ -2,7 +2,8 @@ Sawfly-TOPK design review
 =========================
 
 The plan was reviewed before any design work (R1 to R12), and the second set
-of cases (S1 to S4) was taken up later. Each row gives the failing case, its
+of cases (S1 to S4) was taken up later. T1 is a change made after release 1.0
+for a timing fault that the layout showed. Each row gives the failing case, its
 severity, the fix now in "Sawfly-TOPK plan", and the test or run that covers
 it. Testbench runs are named by their plusargs.
 
@@ -95,3 +96,8 @@ it. Testbench runs are named by their plusargs.
      - Medium
      - The opening order is chosen with the model (keys by bit-reversed rank), and the model checks that every maximum reaches level 8.
      - ``python3 model/topk_model.py virus``, which fails on any maximum above level 8, and ``+test=virus_workload``
+   * - T1
+     - Run 14's worst setup path (+0.4 ps at SS) ran from ``heap.stage[1].level.write_valid`` to ``heap.stage[0].level.next_sibling[17]`` and spent about 260 ps in two buffer trees of 30 to 32 loads each, because the forwarding hit selected the whole 132-bit pair and the child select drove the whole 64-bit entry.
+     - Medium
+     - Each level above 0 keeps four copies of ``write_valid`` and ``write_word``, each making the forwarding hit of the level above for one 16-bit slice of both entries. Four copies of the select logic (``topk_heap_select``) drive the node and sibling multiplexers, one slice each. The ports and the cycle behaviour are unchanged.
+     - Every testbench run, unchanged, with mutants (29 of 30, 17 of 20 control) and coverage (99.74% of lines, 99.77% of branches) at commit ``6fe738d`` (run 15); sign-off's ``rtl`` and ``equiv`` items on the final layout (RUN_T1)

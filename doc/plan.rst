@@ -604,9 +604,15 @@ The outline is a 3:2 rectangle (width to height). The 54% utilization target
 is that of the final layout, counting standard cells, taps and macros, so the
 core is sized from the synthesized netlist with an allowance for the cells
 that are added later. The floorplan script sums the areas after the scan
-swap, multiplies the cell area by a growth of 1.16, adds the macros and the
-taps, and divides by 0.54. The growth covers placement repair, the clock tree
-and hold buffers, as measured at global routing in an earlier run.
+swap, multiplies the cell area by a growth of 1.12, adds the macros and the
+taps, and divides by 0.54.
+
+The growth was measured on runs 13 and 14, whose cells grew from 10,311.0 um2
+after the scan swap to 11,644.6 um2 in the final layout (1.129). Placement
+repair and the port buffers added 3.7%, the clock-tree stage with its hold
+buffers 7.7%, global-route repair 0.2% and the post-route stage 0.9%. Of the
+placement share, 1.3 points came from a fanout bound that the flow no longer
+sets (run 15), which leaves 1.12.
 
 .. list-table::
    :header-rows: 1
@@ -614,23 +620,25 @@ and hold buffers, as measured at global routing in an earlier run.
    * - Content
      - Area (um2)
    * - Cells after synthesis and the scan swap, ``BATCH`` 4
-     - 10,311.4
-   * - The same, times the growth of 1.16
-     - 11,961.2
+     - 10,374.3
+   * - The same, times the growth of 1.12
+     - 11,619.2
    * - 2 x 128x64 (8.36 x 33.6 um), 2 x 64x64 (8.36 x 28.0 um), 6 x 32x46 (6.08 x 16.8 um)
      - 1,642.8
-   * - 4,735 taps of 0.029 um2, one each 25 um of row and one at each row end
-     - 138.1
+   * - 4,623 taps of 0.029 um2, one each 25 um of row and one at each row end
+     - 134.8
    * - Total for the final layout
-     - 13,742.1
+     - 13,396.8
 
-At 54% this needs 25,448 um2, or 482.4 rows of 0.27 um at 3:2. The script
-takes the even row count nearer the target, 482 rows, so the core is 197.370 x
-130.140 um (3,655 sites) and the planned utilization is 53.5%. With 484 rows
-it would be 53.1%. The core margin is 2.16 um on each side (eight rows, forty
-sites), which keeps the core on the row and site grid and gives the pins room
-for their first via. The die is therefore 201.690 x 134.460 um. The die area
-joins the limits at RTL freeze.
+At 54% this needs 24,809 um2 of core. The die is 3:2 with a core margin of
+2.16 um on each side (eight rows, forty sites), which keeps the core on the
+row and site grid and gives the pins room for their first via, so the core
+is 2.16 um wider than 1.5 times its height. That gives 473.7 rows of 0.27 um.
+The script takes the even row count nearer the target, 474 rows, so the core
+is 194.130 x 127.980 um (3,595 sites) and the planned utilization is 53.9%.
+With 476 rows it would be 53.5%. The die is therefore 198.450 x 132.300 um
+(26,254.9 um2), inside the outline goal of 26,500 um2. The tap estimate counts
+the rows under the macros, which get no taps, so it is about 20 um2 high.
 
 Regions
 ~~~~~~~
@@ -646,11 +654,11 @@ puts them, and the table gives where the data flow and the macros draw them.
      - Contents
    * - 0 to 95 um
      - Ingress slice, key transform and prefilter comparators along the west edge in pin order, then the steering stage, survivor FIFO, sorter and feeder
-   * - 95 to 156 um, north band
+   * - 95 to 153 um, north band
      - Level 5 and level 6 register files, with the stage 5 channel between them
-   * - 95 to 184 um, south band
+   * - 95 to 180 um, south band
      - Level 7 and level 8 register files, each pair around its own channel (stages 6 and 7)
-   * - 95 to 184 um, middle band
+   * - 95 to 180 um, middle band
      - Heap levels 0 to 4, threshold pipe head, drain control
    * - East strip, 16 um
      - Egress packer and slice
@@ -780,13 +788,15 @@ wrappers.
 Bumps and power
 ~~~~~~~~~~~~~~~
 
-Bumps lie on a 50 um pitch for each rail, VDD at (25 + 50i, 25 + 50j) um and
-VSS at (50 + 50i, 50 + 50j) um from the die's lower-left corner, wherever the
+Bumps lie on a 50 um pitch for each rail, VDD at (25 + 50i, 24 + 50j) um and
+VSS at (50 + 50i, 49 + 50j) um from the die's lower-left corner, wherever the
 whole 16 um pad falls on the die. The integration notes place each engine with
-its lower-left corner on the chip's bump grid at this offset. The die holds
-twelve VDD bumps (x = 25, 75, 125, 175, y = 25, 75, 125) and six VSS bumps (x
-= 50, 100, 150, y = 50, 100). VSS has half as many bumps as VDD, so it is the
-rail to watch in the IR record.
+its lower-left corner on the chip's bump grid at this offset. The rows sit 1 um
+below the half pitch because the die is 132.3 um tall, so a third VDD row at
+y = 125 um would end 0.7 um beyond the north edge, while at y = 124 um it ends
+0.3 um inside. The die holds twelve VDD bumps (x = 25, 75, 125, 175, y = 24,
+74, 124) and six VSS bumps (x = 50, 100, 150, y = 49, 99). VSS has half as many
+bumps as VDD, so it is the rail to watch in the IR record.
 
 Level 5 and the left macro of level 7 lie between the VDD columns at x = 75
 and 125 um, the right macro of level 7 on the x = 125 column, and levels 6 and
@@ -794,8 +804,8 @@ and 125 um, the right macro of level 7 on the x = 125 column, and levels 6 and
 spread over three VDD columns, so that no VDD bump feeds more than about 5 mW
 of it at 1.0 x (R10). The macro script shares each macro's 2.0 mW linearly
 between the nearest VDD bumps in x and y and prints the share of every bump.
-With these positions the largest share is about 3.8 mW, at the bump at (125,
-25) um (estimate).
+With these positions the largest share is about 3.9 mW, at the bump at (125,
+24) um (estimate).
 
 The virus power was estimated vectorless on the placed design, with a
 switching activity of 0.2 at the typical corner. Standard cells take about 40
@@ -883,11 +893,19 @@ register file's buffer, by a chain of SLVT ``BUFx2`` (about 18 ps each)
 ahead of its tap buffer, clock gate or macro buffer, toward a target of 325
 ps, in up to three rounds. A port register of the ingress or egress slice
 that still arrives more than 25 ps ahead of the slices' mean gets a ``BUFx2``
-of its own ahead of its clock pin. Setup and hold are then repaired at both
-corners with a margin of 5 ps, and again on the routed layout with its
-extracted parasitics. There the hold margin is 10 ps: 6 ps for flat timing at
-the chip top, where hold inside a block reads 4 to 6 ps worse than alone, and
-4 ps for routing the block again after the repair.
+of its own ahead of its clock pin. Setup is then repaired at both corners
+with a margin of 20 ps and hold with a margin of 5 ps, and both again on the
+routed layout with its extracted parasitics. The post-route stage only sizes
+and swaps cells for setup, toward 15 ps, so placement, the tree and global
+routing keep 20 ps of setup margin for it. There the hold margin is 10 ps:
+6 ps for flat timing at the chip top, where hold inside a block reads 4 to
+6 ps worse than alone, and 4 ps for routing the block again after the repair.
+
+Placement repair fixes slew and capacitance with margins of 20% and 10% but
+sets no fanout bound. A bound of 32 split every wide select into chains of
+weak buffers with 32 loads each, which cost up to 550 ps on the survivor
+FIFO's read pointer before timing repair (run 15). The post-route stage
+repairs slew and capacitance again on the extracted layout.
 
 Clock buffers and clock gates are SLVT, and the flow swaps every ``ICGx1`` to
 its SLVT twin. Flip-flops stay LVT or RVT, so the SLVT share stays under its
@@ -973,6 +991,18 @@ the BIST mux in the next cycle, a short path.
      - 28
    * - Total, against 943
      - 658
+
+The forwarding hit selects all 132 bits of the pair, and the child select
+drives the node and sibling multiplexers of a whole 64-bit entry. Run 14 spent
+about 260 ps of the stage path in the buffer trees of these two nets. Each
+level above 0 therefore keeps four copies of its ``write_valid`` and
+``write_word`` registers, and each copy makes the forwarding hit of the level
+above for one 16-bit slice of both entries (the last copy also selects the
+states). The node and sibling multiplexers take their select from four copies
+of the select logic (``topk_heap_select``), one for each 16-bit slice, which
+form it again from the level's three compares. Synthesis would merge equal
+copies, so the copied registers carry ``keep`` and the select module is kept
+apart until mapping is done.
 
 The read-ahead path starts at the same register file and ends at the read
 address of level L + 2. It does not wait for the three-way select.

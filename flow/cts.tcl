@@ -1,6 +1,7 @@
 # Clock tree
 
 source flow/load.tcl
+source flow/repair_procs.tcl
 read_sdc $::env(SDC_FILE)
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
 
@@ -573,6 +574,7 @@ report_worst_slack -min -digits 1
 
 # Repair setup, then hold at the fast corner with a margin
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes 10
+remove_rebuffer_chains
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40
 
 # Legalize and check

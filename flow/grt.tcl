@@ -1,6 +1,7 @@
 # Global route
 
 source flow/load.tcl
+source flow/repair_procs.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
@@ -29,6 +30,7 @@ report_tns -digits 1
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes 10
+remove_rebuffer_chains
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
 detailed_placement
 global_connect

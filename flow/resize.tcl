@@ -1,6 +1,7 @@
 # Electrical repair
 
 source flow/load.tcl
+source flow/repair_procs.tcl
 read_sdc $::env(SDC_FILE)
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock M4-M7
 
@@ -70,6 +71,7 @@ estimate_parasitics -placement
 # Repair setup on the worst paths
 # Most of the gain is Vt swaps on a few hundred cells, well inside the SLVT cap.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes 10
+remove_rebuffer_chains
 
 # Report timing and area
 report_worst_slack -max -digits 1
