@@ -176,6 +176,7 @@ $(STAMPS)/grt: $(OUT)/4_cts.odb FORCE
 $(OUT)/5_1_grt.odb: $(STAMPS)/grt
 	$(call run_stage,5_1_grt,INPUT_DB=$(OUT)/4_cts.odb OUTPUT_DB=$@ REPORTS=$(REPORTS) CORNERS="$(REPAIR_CORNERS)" $(OPENROAD_ROUTE) flow/grt.tcl)
 	$(call stage_image,grt,$@)
+	$(call run_stage,grt_congestion_image,INPUT_DB=$@ OUTPUT_IMAGE=$(REPORTS)/grt_congestion.png QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-root $(OPENROAD) flow/congestion_image.tcl)
 
 # Detailed route
 $(STAMPS)/drt: $(OUT)/5_1_grt.odb FORCE
