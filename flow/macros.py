@@ -115,8 +115,9 @@ for name, left_column, right_column in channels:
 # Report SRAM power by nearest VDD bump, split by distance in x and y
 pitch = float(os.environ["BUMP_PITCH"])
 die = block.getDieArea()
-bump_x = [25 + pitch * i for i in range(20) if 25 + pitch * i + 8 <= die.xMax() / dbu]
-bump_y = [24 + pitch * j for j in range(20) if 24 + pitch * j + 8 <= die.yMax() / dbu]
+row = min(pitch / 2, math.floor(2 * (die.yMax() / dbu - 8 - 2 * pitch)) / 2)
+bump_x = [pitch / 2 + pitch * i for i in range(20) if pitch / 2 + pitch * i + 8 <= die.xMax() / dbu]
+bump_y = [row + pitch * j for j in range(20) if row + pitch * j + 8 <= die.yMax() / dbu]
 
 
 def shares(value, bumps):
@@ -134,7 +135,7 @@ for inst in srams.values():
         for by, fy in shares((box.yMin() + box.yMax()) / 2 / dbu, bump_y).items():
             feeds[(bx, by)] = feeds.get((bx, by), 0.0) + fx * fy * SRAM_MW
 for (bx, by), power in sorted(feeds.items()):
-    print(f"macros: VDD bump at ({bx:.0f}, {by:.0f}) um feeds about {power:.1f} mW of SRAM power")
+    print(f"macros: VDD bump at ({bx:g}, {by:g}) um feeds about {power:.1f} mW of SRAM power")
 worst = max(feeds.values())
 print(f"macros: at most {worst:.1f} mW of SRAM power on one VDD bump")
 

@@ -58,8 +58,9 @@ module topk_heap
   logic [ENTRY_W-1:0]   next_sibling [LEVELS];
   logic [1:0]           next_sibling_state [LEVELS];
   logic                 write_valid [LEVELS];
-  logic [HEAP_COPIES-1:0]      copy_valid [LEVELS];
-  logic [HEAP_COPIES-1:0][6:0] copy_word [LEVELS];
+  logic                 write_valid_next [LEVELS];
+  logic [6:0]           write_word_next [LEVELS];
+  logic [5:0]           next_index_high_next [LEVELS];
   logic [6:0]           write_word [LEVELS];
   logic [PAIR_W-1:0]    write_data [LEVELS];
   logic [3:0]           write_state [LEVELS];
@@ -154,25 +155,33 @@ module topk_heap
   for (genvar l = 0; l < LEVELS; l++) begin : stage
     logic [PAIR_W-1:0] child_data;
     logic [3:0]        child_state;
-    logic [HEAP_COPIES-1:0]      forward_valid;
-    logic [HEAP_COPIES-1:0][6:0] forward_word;
+    logic              forward_valid_next;
+    logic [6:0]        forward_word_next;
+    logic [5:0]        above_index_next;
     logic [PAIR_W-1:0] forward_data;
     logic [3:0]        forward_state;
 
     if (l < LEVELS - 1) begin : inner
       assign child_data = read_data[l+1];
       assign child_state = read_state[l+1];
-      assign forward_valid = copy_valid[l+1];
-      assign forward_word = copy_word[l+1];
+      assign forward_valid_next = write_valid_next[l+1];
+      assign forward_word_next = write_word_next[l+1];
       assign forward_data = write_data[l+1];
       assign forward_state = write_state[l+1];
     end else begin : leaf
       assign child_data = '0;
       assign child_state = {ST_VOID, ST_VOID};
-      assign forward_valid = '0;
-      assign forward_word = '0;
+      assign forward_valid_next = 1'b0;
+      assign forward_word_next = 7'd0;
       assign forward_data = '0;
       assign forward_state = {ST_VOID, ST_VOID};
+    end
+
+    // Level 0 takes index 0
+    if (l > 0) begin : below_root
+      assign above_index_next = next_index_high_next[l-1];
+    end else begin : root
+      assign above_index_next = 6'd0;
     end
 
     topk_heap_level #(
@@ -190,8 +199,9 @@ module topk_heap
       .op_sibling_state   (stage_sibling_state[l]),
       .child_data         (child_data),
       .child_state        (child_state),
-      .forward_valid      (forward_valid),
-      .forward_word       (forward_word),
+      .forward_valid_next (forward_valid_next),
+      .forward_word_next  (forward_word_next),
+      .above_index_next   (above_index_next),
       .forward_data       (forward_data),
       .forward_state      (forward_state),
       .drain_write        (drain_write_valid && (drain_write_level == 4'(l))),
@@ -202,8 +212,8 @@ module topk_heap
       .write_word         (write_word[l]),
       .write_data         (write_data[l]),
       .write_state        (write_state[l]),
-      .copy_valid         (copy_valid[l]),
-      .copy_word          (copy_word[l]),
+      .write_valid_next   (write_valid_next[l]),
+      .write_word_next    (write_word_next[l]),
       .ahead_valid        (ahead_valid[l]),
       .ahead_base         (ahead_base[l]),
       .ahead_choice       (ahead_choice[l]),
@@ -212,7 +222,8 @@ module topk_heap
       .next_state         (next_state[l]),
       .next_index         (next_index[l]),
       .next_sibling       (next_sibling[l]),
-      .next_sibling_state (next_sibling_state[l])
+      .next_sibling_state (next_sibling_state[l]),
+      .next_index_high_next (next_index_high_next[l])
     );
   end
 

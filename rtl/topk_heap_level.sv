@@ -22,10 +22,11 @@ module topk_heap_level
   input  logic [2*ENTRY_W-1:0] child_data,
   input  logic [3:0]           child_state,
 
-  // Pair written to the level below in the previous cycle, with the valid and
-  // word in copies, one for each slice of the pair
-  input  logic [HEAP_COPIES-1:0]      forward_valid,
-  input  logic [HEAP_COPIES-1:0][6:0] forward_word,
+  // Pair written to the level below in the previous cycle, with the next state
+  // of that level's write valid and word, and of the index bits from the level above
+  input  logic                 forward_valid_next,
+  input  logic [6:0]           forward_word_next,
+  input  logic [5:0]           above_index_next,
   input  logic [2*ENTRY_W-1:0] forward_data,
   input  logic [3:0]           forward_state,
 
@@ -41,9 +42,9 @@ module topk_heap_level
   output logic [2*ENTRY_W-1:0] write_data,
   output logic [3:0]           write_state,
 
-  // Copies of write_valid and write_word for the level above's forwarding hit
-  output logic [HEAP_COPIES-1:0]      copy_valid,
-  output logic [HEAP_COPIES-1:0][6:0] copy_word,
+  // Next state of write_valid and write_word, for the level above
+  output logic                 write_valid_next,
+  output logic [6:0]           write_word_next,
 
   // Read of the level two below, at the smaller child's word
   output logic                 ahead_valid,
@@ -56,7 +57,10 @@ module topk_heap_level
   output logic [1:0]           next_state,
   output logic [7:0]           next_index,
   output logic [ENTRY_W-1:0]   next_sibling,
-  output logic [1:0]           next_sibling_state
+  output logic [1:0]           next_sibling_state,
+
+  // Next state of next_index[6:1], for the level below
+  output logic [5:0]           next_index_high_next
 );
 
   localparam logic [7:0] INDEX_MASK = 8'((9'd1 << LEVEL) - 9'd1);
@@ -100,10 +104,35 @@ module topk_heap_level
   assign entry_key = op_entry[ENTRY_W-1:ROW_W];
 
   // The operation two cycles ahead writes the level below one cycle after this pair
-  // was read, so take its registered write data when the words match. Each copy of
-  // the hit selects one slice of both entries; the last copy also selects the states.
-  for (genvar c = 0; c < HEAP_COPIES; c++) begin : forward
-    assign forward_hit[c] = forward_valid[c] && (forward_word[c] == index[6:0]);
+  // was read, so take its registered write data when the words match.
+  // The match of the upper six word bits is registered a cycle early from both
+  // levels' next state, so only bit 0, the late child choice of the level above,
+  // is compared here. Each copy selects one slice of both entries, and the last
+  // copy also selects the states. Synthesis keeps the copies (keep).
+  if (HAS_CHILDREN) begin : forward
+    for (genvar c = 0; c < HEAP_COPIES; c++) begin : copy
+      (* keep *) logic match_high;
+      (* keep *) logic word_low;
+
+      always_ff @(posedge clk) begin
+        if (rst || clear) begin
+          match_high <= 1'b0;
+        end else begin
+          match_high <= forward_valid_next && (forward_word_next[6:1] == (above_index_next & INDEX_MASK[6:1]));
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        word_low <= forward_word_next[0];
+      end
+
+      assign forward_hit[c] = match_high && (word_low == index[0]);
+    end
+  end else begin : no_forward
+    assign forward_hit = '0;
+  end
+
+  for (genvar c = 0; c < HEAP_COPIES; c++) begin : slice
     assign pair[c*SLICE_W +: SLICE_W] = forward_hit[c] ? forward_data[c*SLICE_W +: SLICE_W]
                                                        : child_data[c*SLICE_W +: SLICE_W];
     assign pair[ENTRY_W + c*SLICE_W +: SLICE_W] = forward_hit[c] ? forward_data[ENTRY_W + c*SLICE_W +: SLICE_W]
@@ -182,34 +211,6 @@ module topk_heap_level
     end
   end
 
-  // Copies of write_valid and write_word, each driving one forwarding hit of the
-  // level above. Synthesis keeps each copy (keep), as they are equal registers.
-  if (LEVEL > 0) begin : copies
-    for (genvar c = 0; c < HEAP_COPIES; c++) begin : copy
-      (* keep *) logic       valid;
-      (* keep *) logic [6:0] word;
-
-      always_ff @(posedge clk) begin
-        if (rst || clear) begin
-          valid <= 1'b0;
-        end else begin
-          valid <= load;
-        end
-      end
-
-      always_ff @(posedge write_clock) begin
-        word <= drain_write ? drain_word : 7'(index >> 1);
-      end
-
-      assign copy_valid[c] = valid;
-      assign copy_word[c] = word;
-    end
-  end else begin : no_copies
-    // Level 0 has no level above
-    assign copy_valid = '0;
-    assign copy_word = '0;
-  end
-
   always_ff @(posedge write_clock) begin
     if (drain_write) begin
       write_word <= drain_word;
@@ -219,6 +220,11 @@ module topk_heap_level
       write_data <= node_pair;
     end
   end
+
+  // Next state of the write registers and of the index, for the neighbouring levels
+  assign write_valid_next = !(rst || clear) && load;
+  assign write_word_next = !load ? write_word : drain_write ? drain_word : 7'(index >> 1);
+  assign next_index_high_next = op_valid ? index[5:0] : next_index[6:1];
 
   // The level 0 state register is the root state, so a clear must reach it
   always_ff @(posedge clk) begin
