@@ -88,7 +88,7 @@ $(OUT)/2_2_pins.odb: $(STAMPS)/pins
 
 # Macros
 $(STAMPS)/macros: $(OUT)/2_2_pins.odb FORCE
-	@$(STAMP) $@ $< flow/macros.py flow/load.tcl =$(MACRO_WEST) =$(PAIR_CHANNEL) =$(EAST_STRIP) =$(MACRO_HALO) =$(CHANNEL_DENSITY) =$(BUMP_PITCH)
+	@$(STAMP) $@ $< flow/macros.py flow/bumps.py flow/load.tcl =$(MACRO_WEST) =$(PAIR_CHANNEL) =$(EAST_STRIP) =$(MACRO_HALO) =$(CHANNEL_DENSITY) =$(BUMP_PITCH)
 
 $(OUT)/2_3_macros.odb: $(STAMPS)/macros
 	$(call run_stage,2_3_macros,INPUT_DB=$(OUT)/2_2_pins.odb OUTPUT_DB=$@ $(OPENROAD_PYTHON) flow/macros.py)
@@ -102,7 +102,7 @@ $(OUT)/2_4_taps.odb: $(STAMPS)/taps
 
 # Power grid and its feed points
 $(STAMPS)/pdn: $(OUT)/2_4_taps.odb FORCE
-	@$(STAMP) $@ $< flow/pdn.tcl flow/power_sources.py flow/load.tcl =$(PDN_M5_PITCH) =$(BUMP_PITCH)
+	@$(STAMP) $@ $< flow/pdn.tcl flow/power_sources.py flow/bumps.py flow/load.tcl =$(PDN_M5_PITCH) =$(BUMP_PITCH)
 
 $(OUT)/2_5_pdn.odb: $(STAMPS)/pdn
 	$(call run_stage,2_5_pdn,INPUT_DB=$(OUT)/2_4_taps.odb OUTPUT_DB=$@ $(OPENROAD) flow/pdn.tcl)
@@ -240,7 +240,7 @@ $(OUT)/power_sources.toml: $(OUT)/2_5_pdn.odb
 
 # LEF abstract, with the supply pins moved to the bumps
 $(STAMPS)/abstract: $(OUT)/6_final.odb $(OUT)/power_sources.toml FORCE
-	@$(STAMP) $@ $(OUT)/6_final.odb $(OUT)/power_sources.toml $(OUT)/6_final.v flow/abstract.tcl flow/abstract.py \
+	@$(STAMP) $@ $(OUT)/6_final.odb $(OUT)/power_sources.toml $(OUT)/6_final.v flow/abstract.tcl flow/abstract.py flow/bumps.py \
 	  flow/load.tcl $(TOOL_VERSIONS) =$(BUMP_PITCH)
 
 $(VIEWS)/$(DESIGN).lef: $(STAMPS)/abstract

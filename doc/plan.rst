@@ -620,24 +620,24 @@ sets (run 15), which leaves 1.12.
    * - Content
      - Area (um2)
    * - Cells after synthesis and the scan swap, ``BATCH`` 4
-     - 10,374.3
+     - 10,244.5
    * - The same, times the growth of 1.12
-     - 11,619.2
+     - 11,473.8
    * - 2 x 128x64 (8.36 x 33.6 um), 2 x 64x64 (8.36 x 28.0 um), 6 x 32x46 (6.08 x 16.8 um)
      - 1,642.8
-   * - 4,623 taps of 0.029 um2, one each 25 um of row and one at each row end
-     - 134.8
+   * - 4,577 taps of 0.029 um2, one each 25 um of row and one at each row end
+     - 133.5
    * - Total for the final layout
-     - 13,396.8
+     - 13,250.1
 
-At 54% this needs 24,809 um2 of core. The die is 3:2 with a core margin of
+At 54% this needs 24,537 um2 of core. The die is 3:2 with a core margin of
 2.16 um on each side (eight rows, forty sites), which keeps the core on the
 row and site grid and gives the pins room for their first via, so the core
-is 2.16 um wider than 1.5 times its height. That gives 473.7 rows of 0.27 um.
-The script takes the even row count nearer the target, 474 rows, so the core
-is 194.130 x 127.980 um (3,595 sites) and the planned utilization is 53.9%.
-With 476 rows it would be 53.5%. The die is therefore 198.450 x 132.300 um
-(26,254.9 um2), inside the outline goal of 26,500 um2. The tap estimate counts
+is 2.16 um wider than 1.5 times its height. That gives 471.0 rows of 0.27 um.
+The script takes the even row count nearer the target, 472 rows, so the core
+is 193.320 x 127.440 um (3,580 sites) and the planned utilization is 53.8%.
+With 470 rows it would be 54.2%. The die is therefore 197.640 x 131.760 um
+(26,041.0 um2), inside the outline goal of 26,500 um2. The tap estimate counts
 the rows under the macros, which get no taps, so it is about 20 um2 high.
 
 Regions
@@ -654,7 +654,7 @@ puts them, and the table gives where the data flow and the macros draw them.
      - Contents
    * - 0 to 95 um
      - Ingress slice, key transform and prefilter comparators along the west edge in pin order, then the steering stage, survivor FIFO, sorter and feeder
-   * - 95 to 153 um, north band
+   * - 95 to 152 um, north band
      - Level 5 and level 6 register files, with the stage 5 channel between them
    * - 95 to 180 um, south band
      - Level 7 and level 8 register files, each pair around its own channel (stages 6 and 7)
@@ -788,15 +788,17 @@ wrappers.
 Bumps and power
 ~~~~~~~~~~~~~~~
 
-Bumps lie on a 50 um pitch for each rail, VDD at (25 + 50i, 24 + 50j) um and
-VSS at (50 + 50i, 49 + 50j) um from the die's lower-left corner, wherever the
-whole 16 um pad falls on the die. The integration notes place each engine with
-its lower-left corner on the chip's bump grid at this offset. The rows sit 1 um
-below the half pitch because the die is 132.3 um tall, so a third VDD row at
-y = 125 um would end 0.7 um beyond the north edge, while at y = 124 um it ends
-0.3 um inside. The die holds twelve VDD bumps (x = 25, 75, 125, 175, y = 24,
-74, 124) and six VSS bumps (x = 50, 100, 150, y = 49, 99). VSS has half as many
-bumps as VDD, so it is the rail to watch in the IR record.
+Bumps lie on a 50 um pitch for each rail, VDD at (25 + 50i, 23.5 + 50j) um
+and VSS at (50 + 50i, 48.5 + 50j) um from the die's lower-left corner,
+wherever the whole 16 um pad falls on the die. The integration notes place
+each engine with its lower-left corner on the chip's bump grid at this offset.
+The rows would sit at the half pitch (25 um), but a third VDD row there needs
+a die 133 um tall, and this one is 131.76 um. The power-source script
+therefore puts the rows as high as the die allows, on a 0.5 um step, so the
+third VDD row ends 0.26 um inside the north edge. The die holds twelve VDD
+bumps (x = 25, 75, 125, 175, y = 23.5, 73.5, 123.5) and six VSS bumps (x = 50,
+100, 150, y = 48.5, 98.5). VSS has half as many bumps as VDD, so it is the
+rail to watch in the IR record.
 
 Level 5 and the left macro of level 7 lie between the VDD columns at x = 75
 and 125 um, the right macro of level 7 on the x = 125 column, and levels 6 and
@@ -804,8 +806,8 @@ and 125 um, the right macro of level 7 on the x = 125 column, and levels 6 and
 spread over three VDD columns, so that no VDD bump feeds more than about 5 mW
 of it at 1.0 x (R10). The macro script shares each macro's 2.0 mW linearly
 between the nearest VDD bumps in x and y and prints the share of every bump.
-With these positions the largest share is about 3.9 mW, at the bump at (125,
-24) um (estimate).
+With these positions the largest share is about 4.0 mW, at the bump at (125,
+23.5) um (estimate).
 
 The virus power was estimated vectorless on the placed design, with a
 switching activity of 0.2 at the typical corner. Standard cells take about 40
@@ -994,15 +996,28 @@ the BIST mux in the next cycle, a short path.
 
 The forwarding hit selects all 132 bits of the pair, and the child select
 drives the node and sibling multiplexers of a whole 64-bit entry. Run 14 spent
-about 260 ps of the stage path in the buffer trees of these two nets. Each
-level above 0 therefore keeps four copies of its ``write_valid`` and
-``write_word`` registers, and each copy makes the forwarding hit of the level
-above for one 16-bit slice of both entries (the last copy also selects the
-states). The node and sibling multiplexers take their select from four copies
-of the select logic (``topk_heap_select``), one for each 16-bit slice, which
-form it again from the level's three compares. Synthesis would merge equal
-copies, so the copied registers carry ``keep`` and the select module is kept
-apart until mapping is done.
+about 260 ps of the stage path in the buffer trees of these two nets, after a
+7-bit compare of the level's index with the level below's write word. Two
+changes take them off the stage path.
+
+The upper six bits of both words are known a cycle early: the level below's
+next write word comes from its own index or the drain's word, and the upper
+index bits from the level above's index, all register outputs. Each level with
+children therefore registers the match of those bits, with the level below's
+next write valid, in four copies (``match_high``), and the lowest word bit in
+four more (``word_low``). In the stage's own cycle only bit 0 of the index,
+the child choice of the level above, is compared, and each copy of the hit
+selects one 16-bit slice of both entries (the last copy also selects the
+states).
+
+The node and sibling multiplexers take their select from four copies of the
+select logic (``topk_heap_select``), one for each 16-bit slice, which form it
+again from the level's three compares.
+
+Synthesis would merge equal copies, so the copied registers carry ``keep`` and
+the select module is kept apart until mapping is done. The hit and the select
+behave exactly as before in every cycle, so the ports and the pipeline are
+unchanged.
 
 The read-ahead path starts at the same register file and ends at the read
 address of level L + 2. It does not wait for the three-way select.

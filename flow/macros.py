@@ -3,8 +3,12 @@
 import math
 import os
 import re
+import sys
 
 from openroad import Design, Tech
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from bumps import PAD, first_bumps  # noqa: E402
 
 tech = Tech()
 design = Design(tech)
@@ -115,9 +119,9 @@ for name, left_column, right_column in channels:
 # Report SRAM power by nearest VDD bump, split by distance in x and y
 pitch = float(os.environ["BUMP_PITCH"])
 die = block.getDieArea()
-row = min(pitch / 2, math.floor(2 * (die.yMax() / dbu - 8 - 2 * pitch)) / 2)
-bump_x = [pitch / 2 + pitch * i for i in range(20) if pitch / 2 + pitch * i + 8 <= die.xMax() / dbu]
-bump_y = [row + pitch * j for j in range(20) if row + pitch * j + 8 <= die.yMax() / dbu]
+first_x, first_y = first_bumps(die.yMax() / dbu, pitch)["VDD"]
+bump_x = [first_x + pitch * i for i in range(20) if first_x + pitch * i + PAD / 2 <= die.xMax() / dbu]
+bump_y = [first_y + pitch * j for j in range(20) if first_y + pitch * j + PAD / 2 <= die.yMax() / dbu]
 
 
 def shares(value, bumps):
