@@ -81,7 +81,7 @@ $(OUT)/2_1_floorplan.odb: $(STAMPS)/floorplan
 
 # Pins
 $(STAMPS)/pins: $(OUT)/2_1_floorplan.odb FORCE
-	@$(STAMP) $@ $< flow/pins.py flow/load.tcl =$(PIN_LAYER_HORIZONTAL) =$(PIN_LAYER_VERTICAL)
+	@$(STAMP) $@ $< flow/pins.py flow/load.tcl =$(PIN_LAYER_HORIZONTAL) =$(PIN_LAYER_VERTICAL) =$(MACRO_WEST)
 
 $(OUT)/2_2_pins.odb: $(STAMPS)/pins
 	$(call run_stage,2_2_pins,INPUT_DB=$(OUT)/2_1_floorplan.odb OUTPUT_DB=$@ $(OPENROAD_PYTHON) flow/pins.py)

@@ -20,6 +20,7 @@ TRACKS = {"M4": (0.012, 0.048), "M5": (0.012, 0.048), "M7": (0.016, 0.064)}
 PIN_DEPTH = {"M4": 0.096, "M5": 0.096, "M7": 0.128}
 PIN_WIDTH = {"M4": 0.024, "M5": 0.024, "M7": 0.032}
 CORNER_KEEP = 3.0
+RING_GAP = 3.0
 
 names = sorted(b.getName() for b in block.getBTerms() if b.getSigType() not in ("POWER", "GROUND"))
 placed = set()
@@ -81,7 +82,9 @@ def stream_order(prefix):
 spread(stream_order("s_axis_"), "west", horizontal, CORNER_KEEP, height - CORNER_KEEP)
 spread(stream_order("m_axis_"), "east", horizontal, CORNER_KEEP, height - CORNER_KEEP)
 
-# Place the ring in the middle of the south edge, input frame first
+# Place the ring on the south edge west of the register-file band, input frame first
+# Pins under a register file would leave their port buffers 5 to 8 um away beside
+# it, and that wire is not in the Liberty model's load axis (run 15).
 ring = [n for n in names if n.startswith("ring_")]
 ring_order = (
     [n for n in ("ring_clk", "ring_rst_n") if n in ring]
@@ -90,16 +93,18 @@ ring_order = (
     + sorted((n for n in ring if n.startswith("ring_o_")), key=lambda n: (re.sub(r"\[.*", "", n), bit(n)))
 )
 ring_span = 0.48 * len(ring_order)
-spread(ring_order, "south", vertical, 0.45 * width - ring_span / 2, 0.45 * width + ring_span / 2)
+ring_end = float(os.environ["MACRO_WEST"]) - RING_GAP
+spread(ring_order, "south", vertical, ring_end - ring_span, ring_end)
 
-# Place test access and scan on the west half of the north edge
+# Place test access and scan on the west half of the north edge, clear of the
+# register files
 tap = [n for n in ("tap_tck", "tap_trst_n", "tap_tms", "tap_tdi", "tap_tdo") if n in names]
 scan_in = sorted((n for n in names if n.startswith("test_si")), key=bit)
 scan_out = sorted((n for n in names if n.startswith("test_so")), key=bit)
 scan = [n for n in ("test_mode", "test_se") if n in names]
 for si, so in zip(scan_in, scan_out):
     scan += [si, so]
-spread(tap + scan, "north", vertical, CORNER_KEEP, width / 2 - CORNER_KEEP)
+spread(tap + scan, "north", vertical, CORNER_KEEP, min(width / 2 - CORNER_KEEP, ring_end))
 
 # Place the core clock and reset at the northeast corner
 # The clock takes M7, where its trunk to the core center starts.
