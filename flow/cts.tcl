@@ -461,10 +461,12 @@ puts "cts: $upsized leaf drivers upsized"
 detailed_placement
 estimate_parasitics -placement
 
-# Balance every branch to one target latency
+# Balance every branch to one target latency, and the register files to their own
 # The tree builder balances each listed net alone, so branches of few sinks arrive
 # early. A chain of small buffers ahead of the tap buffer or the clock gate delays
-# the whole branch.
+# the whole branch. A register file's 240 ps clock-to-output starts every heap stage
+# path, while the paths into it are short or start at another register file, so
+# its target is earlier.
 set target $::env(CLOCK_TARGET_LATENCY)
 set gates {}
 foreach inst [$block getInsts] {
@@ -497,8 +499,9 @@ for {set round 1} {$round <= 3} {incr round} {
   foreach {input branch_sinks} $branches {
     set latency [branch_latency $branch_sinks]
     set latest [expr {max($latest, $latency)}]
-    set count [expr {int(($target - $latency) / $::env(CLOCK_DELAY_STEP) + ($round == 1 ? 0.0 : 0.5))}]
     set inst [$input getInst]
+    set goal [expr {[string match clock_sram_* [$inst getName]] ? $::env(CLOCK_SRAM_LATENCY) : $target}]
+    set count [expr {int(($goal - $latency) / $::env(CLOCK_DELAY_STEP) + ($round == 1 ? 0.0 : 0.5))}]
     lassign [$inst getLocation] x y
     for {set i 0} {$i < $count} {incr i} {
       set pin [get_pins [$inst getName]/[[$input getMTerm] getName]]

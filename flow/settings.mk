@@ -112,6 +112,9 @@ export CLOCK_CLUSTER_SIZE := 20
 export CLOCK_CLUSTER_DIAMETER := 40
 export CLOCK_DELAY_BUFFER := BUFx2_ASAP7_75t_SL
 export CLOCK_TARGET_LATENCY := 325
+# Register files about 40 ps ahead of the registers, within the skew that the
+# earliest registers already set (run 18)
+export CLOCK_SRAM_LATENCY := 285
 export CLOCK_DELAY_STEP := 18
 # Register clock pin slew at the slow corner on placement estimates, for 60 ps at TT
 export CLOCK_PIN_SLEW := 55
