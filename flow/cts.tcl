@@ -346,27 +346,8 @@ clock_tree_synthesis -clk_nets [join [concat $tap_nets $gated_nets ring_clk tap_
 
 # Hang each SRAM on the register tree of its quadrant
 # Its two clock pins load 50 fF, about a hundred register clock pins, so each SRAM
-# gets a buffer of its own beside the nearest leaf buffer, fed from the same net.
-proc leaf_nets {net} {
-  set leaves {}
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if { ![$iterm isInputSignal] } {
-      continue
-    }
-    set master [[[$iterm getInst] getMaster] getName]
-    if { [string match BUF* $master] } {
-      lappend leaves {*}[leaf_nets [[[$iterm getInst] findITerm Y] getNet]]
-    } else {
-      incr loads
-    }
-  }
-  if { $loads } {
-    lappend leaves $net
-  }
-  return $leaves
-}
-
+# gets a buffer of its own at its pins, fed from the quadrant's register tap. That
+# is earlier than any leaf, and the balancing below delays it to its own target.
 set sram_master [$db findMaster $::env(CLOCK_SRAM_BUFFER)]
 foreach iterm $sram_clock_pins {
   set inst [$iterm getInst]
@@ -377,24 +358,7 @@ set sram_branches {}
 foreach {name pins} [array get sram_clock] {
   set inst [$block findInst $name]
   lassign [[lindex $pins 0] getAvgXY] found x y
-  set best ""
-  foreach leaf [leaf_nets [$block findNet clock_tap_[quadrant $inst]_registers_net]] {
-    set driver [$leaf getFirstOutput]
-    lassign [$driver getAvgXY] found driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if { $best eq "" || $distance < $best_distance } {
-      set best $driver
-      set best_distance $distance
-    }
-  }
-  # Feed it one level above the leaf, since its 50 fF make it slower than a leaf
-  # buffer, and let the balancing below add what it still lacks.
-  set parent [[[$best getInst] findITerm A] getNet]
-  set upper [$parent getFirstOutput]
-  if { $upper ne "NULL" && [string match BUF* [[[$upper getInst] getMaster] getName]]
-       && ![string match clock_tap_* [[$upper getInst] getName]] } {
-    set parent [[[$upper getInst] findITerm A] getNet]
-  }
+  set parent [$block findNet clock_tap_[quadrant $inst]_registers_net]
   set buffer [odb::dbInst_create $block $sram_master clock_sram_$sram_buffers]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
@@ -407,7 +371,7 @@ foreach {name pins} [array get sram_clock] {
   }
   lappend sram_branches [$buffer findITerm A] $pins
   incr sram_buffers
-  puts [format "cts: %s on %s, beside %s" $name [$parent getName] [[$best getInst] getName]]
+  puts [format "cts: %s on %s" $name [$parent getName]]
 }
 detailed_placement
 
