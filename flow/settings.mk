@@ -48,14 +48,12 @@ export UNITS := topk_ingress topk_prefilter topk_survivor_fifo topk_bitonic_sort
 
 # Floorplan
 # UTILIZATION is the final layout's, so the core is sized for the synthesized cell
-# area times AREA_GROWTH. In runs 13 and 14 the cells grew from 10,311.0 um2 after
-# the scan swap to 11,644.6 um2 in the final layout (1.129): placement repair and
-# port buffers 3.7%, the clock tree stage 7.7%, global-route repair 0.2% and the
-# post-route stage 0.9%. Without the placement fanout bound, placement repair adds
-# 1.3 points less (run 15's placed design, 10,618.5 against 10,874.4 um2), hence
-# 1.12.
+# area times AREA_GROWTH. Run 21, the first with the present repair and tree, grew
+# the cells from 10,244.5 um2 after the scan swap to 10,369.9 um2 at placement,
+# 11,135.6 um2 after the tree and 11,163.7 um2 at global route (1.090), and the
+# post-route stage has added about 0.9% (runs 13 and 15), hence 1.10.
 export UTILIZATION := 0.54
-export AREA_GROWTH := 1.12
+export AREA_GROWTH := 1.10
 export ASPECT := 1.5
 export CORE_MARGIN := 2.16
 export BUMP_PITCH := 50
