@@ -100,4 +100,4 @@ it. Testbench runs are named by their plusargs.
      - Run 14's worst setup path (+0.4 ps at SS) ran from ``heap.stage[1].level.write_valid`` to ``heap.stage[0].level.next_sibling[17]`` and spent about 260 ps in two buffer trees of 30 to 32 loads each, because the forwarding hit selected the whole 132-bit pair and the child select drove the whole 64-bit entry.
      - Medium
      - Each level with children registers the match of the upper six word bits a cycle early, from the neighbouring levels' next state, in four copies, so only bit 0 of the index is compared in the stage's cycle and each hit copy selects a 16-bit slice of both entries. Four copies of the select logic (``topk_heap_select``) drive the node and sibling multiplexers, one slice each. The ports and the cycle behaviour are unchanged.
-     - Every testbench run, unchanged, with mutants (29 of 30, 17 of 20 control) and coverage (99.74% of lines, 99.77% of branches) at commit ``6fe738d`` (run 15); sign-off's ``rtl`` and ``equiv`` items on the final layout (RUN_T1)
+     - Every testbench run, unchanged, with mutants (29 of 30, 17 of 20 control) and coverage (99.74% of lines, 99.77% of branches) at commit ``a972ad3``; sign-off's ``rtl``, ``equiv`` and ``gatesim`` items on the final layout of run 23 (the release build)

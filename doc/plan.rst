@@ -604,15 +604,16 @@ The outline is a 3:2 rectangle (width to height). The 54% utilization target
 is that of the final layout, counting standard cells, taps and macros, so the
 core is sized from the synthesized netlist with an allowance for the cells
 that are added later. The floorplan script sums the areas after the scan
-swap, multiplies the cell area by a growth of 1.12, adds the macros and the
+swap, multiplies the cell area by a growth of 1.10, adds the macros and the
 taps, and divides by 0.54.
 
-The growth was measured on runs 13 and 14, whose cells grew from 10,311.0 um2
-after the scan swap to 11,644.6 um2 in the final layout (1.129). Placement
-repair and the port buffers added 3.7%, the clock-tree stage with its hold
-buffers 7.7%, global-route repair 0.2% and the post-route stage 0.9%. Of the
-placement share, 1.3 points came from a fanout bound that the flow no longer
-sets (run 15), which leaves 1.12.
+The growth was measured on run 21, the first build with the present repair
+margins and clock tree. Its cells grew from 10,244.5 um2 after the scan swap
+to 10,369.9 um2 at placement (repair and port buffers), 11,135.6 um2 after
+the clock-tree stage with its hold buffers and 11,163.7 um2 at global route,
+a growth of 1.090. The post-route stage added about 0.9% in runs 13 and 15,
+which gives 1.10. Release 1.0 used 1.16, measured before the scan order by
+leaf and the smaller hold margin, and ended at 52.2%.
 
 .. list-table::
    :header-rows: 1
@@ -621,23 +622,23 @@ sets (run 15), which leaves 1.12.
      - Area (um2)
    * - Cells after synthesis and the scan swap, ``BATCH`` 4
      - 10,244.5
-   * - The same, times the growth of 1.12
-     - 11,473.8
+   * - The same, times the growth of 1.10
+     - 11,269.0
    * - 2 x 128x64 (8.36 x 33.6 um), 2 x 64x64 (8.36 x 28.0 um), 6 x 32x46 (6.08 x 16.8 um)
      - 1,642.8
-   * - 4,577 taps of 0.029 um2, one each 25 um of row and one at each row end
-     - 133.5
+   * - 4,513 taps of 0.029 um2, one each 25 um of row and one at each row end
+     - 131.6
    * - Total for the final layout
-     - 13,250.1
+     - 13,043.3
 
-At 54% this needs 24,537 um2 of core. The die is 3:2 with a core margin of
+At 54% this needs 24,154 um2 of core. The die is 3:2 with a core margin of
 2.16 um on each side (eight rows, forty sites), which keeps the core on the
 row and site grid and gives the pins room for their first via, so the core
-is 2.16 um wider than 1.5 times its height. That gives 471.0 rows of 0.27 um.
-The script takes the even row count nearer the target, 472 rows, so the core
-is 193.320 x 127.440 um (3,580 sites) and the planned utilization is 53.8%.
-With 470 rows it would be 54.2%. The die is therefore 197.640 x 131.760 um
-(26,041.0 um2), inside the outline goal of 26,500 um2. The tap estimate counts
+is 2.16 um wider than 1.5 times its height. That gives 467.3 rows of 0.27 um.
+The script takes the even row count nearer the target, 468 rows, so the core
+is 191.700 x 126.360 um (3,550 sites) and the planned utilization is 53.8%.
+With 466 rows it would be 54.3%. The die is therefore 196.020 x 130.680 um
+(25,615.9 um2), inside the outline goal of 26,500 um2. The tap estimate counts
 the rows under the macros, which get no taps, so it is about 20 um2 high.
 
 Regions
@@ -654,11 +655,11 @@ puts them, and the table gives where the data flow and the macros draw them.
      - Contents
    * - 0 to 95 um
      - Ingress slice, key transform and prefilter comparators along the west edge in pin order, then the steering stage, survivor FIFO, sorter and feeder
-   * - 95 to 152 um, north band
+   * - 95 to 150 um, north band
      - Level 5 and level 6 register files, with the stage 5 channel between them
-   * - 95 to 180 um, south band
+   * - 95 to 178 um, south band
      - Level 7 and level 8 register files, each pair around its own channel (stages 6 and 7)
-   * - 95 to 180 um, middle band
+   * - 95 to 178 um, middle band
      - Heap levels 0 to 4, threshold pipe head, drain control
    * - East strip, 16 um
      - Egress packer and slice
@@ -788,17 +789,17 @@ wrappers.
 Bumps and power
 ~~~~~~~~~~~~~~~
 
-Bumps lie on a 50 um pitch for each rail, VDD at (25 + 50i, 23.5 + 50j) um
-and VSS at (50 + 50i, 48.5 + 50j) um from the die's lower-left corner,
+Bumps lie on a 50 um pitch for each rail, VDD at (25 + 50i, 22.5 + 50j) um
+and VSS at (50 + 50i, 47.5 + 50j) um from the die's lower-left corner,
 wherever the whole 16 um pad falls on the die. The integration notes place
 each engine with its lower-left corner on the chip's bump grid at this offset.
 The rows would sit at the half pitch (25 um), but a third VDD row there needs
-a die 133 um tall, and this one is 131.76 um. The power-source script
-therefore puts the rows as high as the die allows, on a 0.5 um step, so the
-third VDD row ends 0.26 um inside the north edge. The die holds twelve VDD
-bumps (x = 25, 75, 125, 175, y = 23.5, 73.5, 123.5) and six VSS bumps (x = 50,
-100, 150, y = 48.5, 98.5). VSS has half as many bumps as VDD, so it is the
-rail to watch in the IR record.
+a die 133 um tall, and this one is 130.68 um. The bump script
+(``flow/bumps.py``) therefore puts the rows as high as the die allows, on a
+0.5 um step, so the third VDD row ends 0.18 um inside the north edge. The die
+holds twelve VDD bumps (x = 25, 75, 125, 175, y = 22.5, 72.5, 122.5) and six
+VSS bumps (x = 50, 100, 150, y = 47.5, 97.5). VSS has half as many bumps as
+VDD, so it is the rail to watch in the IR record.
 
 Level 5 and the left macro of level 7 lie between the VDD columns at x = 75
 and 125 um, the right macro of level 7 on the x = 125 column, and levels 6 and
@@ -806,8 +807,8 @@ and 125 um, the right macro of level 7 on the x = 125 column, and levels 6 and
 spread over three VDD columns, so that no VDD bump feeds more than about 5 mW
 of it at 1.0 x (R10). The macro script shares each macro's 2.0 mW linearly
 between the nearest VDD bumps in x and y and prints the share of every bump.
-With these positions the largest share is about 4.0 mW, at the bump at (125,
-23.5) um (estimate).
+With these positions the largest share is about 4.1 mW, at the bump at (125,
+22.5) um (estimate).
 
 The virus power was estimated vectorless on the placed design, with a
 switching activity of 0.2 at the typical corner. Standard cells take about 40
@@ -882,9 +883,8 @@ within 40 um. Listing the gated nets gives each clock gate a tree of its own.
 The register-file clock pins (``rclk`` and ``wclk`` of all ten macros) are
 held off the clock while the tree is built, because the builder would
 otherwise give them a macro tree of their own, clocked well before the
-registers. Each macro then gets a ``BUFx8`` of its own, fed one level above
-the nearest leaf buffer of its quadrant's register tree, since its 50 fF of
-clock pins make it slower than a leaf buffer. A leaf driver whose register
+registers. Each macro then gets a ``BUFx8`` of its own at its clock pins, fed
+from its quadrant's register tap, so that it starts earlier than any leaf. A leaf driver whose register
 clock pins see more than 55 ps of slew at the slow corner on placement
 estimates is upsized, which keeps every clock pin under the 60 ps allowed at
 TT.
@@ -893,7 +893,15 @@ The builder balances each listed net alone, so branches with few sinks arrive
 early. The flow delays each early branch, a tap net, a gated net or a
 register file's buffer, by a chain of SLVT ``BUFx2`` (about 18 ps each)
 ahead of its tap buffer, clock gate or macro buffer, toward a target of 325
-ps, in up to three rounds. A port register of the ingress or egress slice
+ps, in up to three rounds. The register files aim at 285 ps instead. Their
+clock-to-output (240 ps at SS with the derate) starts every heap stage path,
+while every path into a register file is short or starts at another register
+file, so clocking them ahead of the registers gives the stage paths the
+difference. In run 18, with the register files at 325 to 335 ps, the worst
+path after global route ran from the level 8 register file to a level 7 write
+register at -38.9 ps. At the tree stage of run 21 this widened
+the spread of all clock pins from 55.5 ps (run 20) to 68.6 ps, inside the
+80 ps target. A port register of the ingress or egress slice
 that still arrives more than 25 ps ahead of the slices' mean gets a ``BUFx2``
 of its own ahead of its clock pin. Setup is then repaired at both corners
 with a margin of 20 ps and hold with a margin of 5 ps, and both again on the

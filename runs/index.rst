@@ -150,6 +150,66 @@ fast corner. A dash means the stage did not produce the figure.
      - 0
      - 11,644.6
      - 75,861
+   * - 15 (54% outline, heap copies, port buffers)
+     - 4
+     - final, no sign-off run
+     - +6.5
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 11,809.9
+     - 77,652
+   * - 16 (no fanout bound, 20 ps margin)
+     - 4
+     - global route, stopped
+     - -25.7 at the tree
+     - -
+     - -
+     - -
+     - -
+     - 11,402.1 at the tree
+     - 73,811 at the tree
+   * - 17 (rebuffer chains removed)
+     - 4
+     - detailed route, stopped
+     - -4.3
+     - -
+     - -18.3 at SS
+     - 0
+     - 0
+     - 11,438.7 at global route
+     - 74,176 at global route
+   * - 18 (forwarding match a cycle early)
+     - 4
+     - detailed route, stopped
+     - -38.9 at global route
+     - -1,296
+     - +4.8 at global route
+     - 0
+     - -
+     - 11,256.7 at global route
+     - 72,426 at global route
+   * - 20 (register-file clock target)
+     - 4
+     - global route, stopped
+     - -19.5 at the tree
+     - -158.5
+     - +4.7 at the tree
+     - -
+     - -
+     - 11,171.5 at the tree
+     - 71,469 at the tree
+   * - 21 (register-file clock from the tap)
+     - 4
+     - final, no sign-off run
+     - +9.5
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 11,280.0
+     - 72,948
 
 Each run has a record beside this table, named after its number (``r01_batch.rst``
 to ``r14_release.rst``). Runs 05, 06 and 12 made no layout, so they have no
