@@ -11,12 +11,14 @@ import sys
 import tomllib
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow"))
+from bumps import PAD, first_bumps  # noqa: E402
+
 ROOT = Path(__file__).resolve().parent.parent
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 PLATFORM = FLOW_HOME / "platforms/asap7"
-RAILS = {"VDD": (25.0, 25.0), "VSS": (50.0, 50.0)}
+RAILS = ("VDD", "VSS")
 BUMP_PITCH = 50.0
-PAD = 16.0
 SHIFT = 25.0
 RECORD = ROOT / "runs/ir.rst"
 SOLVE_SECONDS = 1800
@@ -125,7 +127,7 @@ def signoff_figures(folder):
 
 def bumps(net, width, height, shift):
     """Pad centres of a rail where the whole pad falls on the die."""
-    first_x, first_y = (value + shift for value in RAILS[net])
+    first_x, first_y = (value + shift for value in first_bumps(height, BUMP_PITCH)[net])
     points = []
     x = first_x
     while x + PAD / 2 <= width:
