@@ -9,10 +9,11 @@ its LEF abstract, feed it from the chip's bump grid and time it from its
 Liberty views. What is seen at the ports and registers is specified in
 "Sawfly-TOPK interface".
 
-The figures in this guide come from run 13 ("Run 13: closure of the open
-sign-off items"), the latest complete ``make signoff`` run, made from commit
-``f3c0439``. Each table names its source. Run 13 passed every sign-off item,
-and the items that remain open are listed under Status.
+The figures in this guide come from run 23 ("Run 23: release 1.1 build"),
+``make signoff`` from a clean checkout of release 1.1, commit ``2ab0311``.
+Each table names its source. Run 23 passed every sign-off item and every
+check of the project's own, and the items that remain open are listed under
+Status.
 
 Outline
 -------
@@ -25,23 +26,23 @@ only.
    :header-rows: 1
 
    * - Figure
-     - Run 13
+     - Run 23
      - Source
    * - Die width
-     - 201.690 um
+     - 196.020 um
      - LEF abstract
    * - Die height
-     - 134.460 um
+     - 130.680 um
      - LEF abstract
    * - Die area
-     - 27,119.2 um2
+     - 25,615.9 um2
      - Sign-off
    * - Core, inside a margin of 2.16 um
-     - 197.370 x 130.140 um
+     - 191.700 x 126.360 um
      - Sign-off
    * - Utilization of the core
-     - 52.2%
-     - Sign-off
+     - 53.9%
+     - Cell mix check
 
 Pins
 ~~~~
@@ -55,35 +56,35 @@ Coordinates are from the block's lower-left corner.
    * - Edge
      - Ports
      - Layer
-     - Span in run 13's LEF abstract
+     - Span in run 23's LEF abstract
    * - West
      - ``s_axis_*`` (579 pins, about 0.22 um apart), lane 0 at the south, handshake pins between lanes 3 and 4
      - M4
-     - y = 2.99 to 131.44 um
+     - y = 2.99 to 127.69 um
    * - East
      - ``m_axis_*`` (579 pins), in the same order as the ingress
      - M4
-     - y = 2.99 to 131.44 um
-   * - South
+     - y = 2.99 to 127.69 um
+   * - South, west of the register files
      - ``ring_clk``, ``ring_rst_n``, ``ring_id``, ``ring_i_*``, ``ring_o_*``
      - M5
-     - x = 68.70 to 112.86 um
-   * - North, west half
+     - x = 47.82 to 91.98 um
+   * - North, west of the register files
      - ``tap_*``, ``test_mode``, ``test_se``, ``test_si``, ``test_so``
      - M5
-     - x = 2.99 to 97.84 um
+     - x = 2.99 to 91.98 um
    * - North, east corner
      - ``core_clk``
      - M7
-     - x = 198.67 um
+     - x = 193.04 um
    * - North, east corner
      - ``core_rst_n``
      - M5
-     - x = 197.68 um
+     - x = 192.01 um
    * - Under the bump pads
      - ``VDD`` (33 pieces) and ``VSS`` (16 pieces) of the 2.0 um straps, one for each whole strap that a pad covers, VDD straps centred at x = 6 + 6k um and VSS straps at x = 9 + 6k um
      - M9
-     - 16 um long, centred on the bumps under Bump grid, with the north row ending at y = 132.309 um
+     - 16 um long, centred on the bumps under Bump grid, with the north row ending at y = 128.529 um
 
 Layers
 ~~~~~~
@@ -116,12 +117,13 @@ Bump grid
 
 The block's grid was designed for 16 um bumps on a 50 um pitch for each rail,
 at the offsets below. Place each engine so that a chip VDD bump lies 25 um
-east and 25 um north of its lower-left corner. With the chip's VSS bumps
-25 um east and north of its VDD bumps, every bump then falls as in the
-table. Each pad covers three whole M9 straps of its own net (two at the
-VDD pads at x = 75 um and the VSS pads at x = 150 um), and sign-off feeds
-the grid where a pad covers a strap. These strap pieces are the ``VDD`` and
-``VSS`` pins of the LEF abstract.
+east and 22.5 um north of its lower-left corner. The rows sit 2.5 um below
+the half pitch because the die is 130.68 um tall, so that the third VDD row
+still falls on it. With the chip's VSS bumps 25 um east and north of its VDD
+bumps, every bump then falls as in the table. Each pad covers three whole M9
+straps of its own net (two at the VDD pads at x = 75 um and the VSS pads at
+x = 150 um), and sign-off feeds the grid where a pad covers a strap. These
+strap pieces are the ``VDD`` and ``VSS`` pins of the LEF abstract.
 
 .. list-table::
    :header-rows: 1
@@ -130,22 +132,22 @@ the grid where a pad covers a strap. These strap pieces are the ``VDD`` and
      - Bump centres from the lower-left corner (um)
      - Bumps on the block
    * - VDD
-     - (25 + 50i, 25 + 50j), at x = 25, 75, 125, 175 and y = 25, 75, 125
+     - (25 + 50i, 22.5 + 50j), at x = 25, 75, 125, 175 and y = 22.5, 72.5, 122.5
      - 12
    * - VSS
-     - (50 + 50i, 50 + 50j), at x = 50, 100, 150 and y = 50, 100
+     - (50 + 50i, 47.5 + 50j), at x = 50, 100, 150 and y = 47.5, 97.5
      - 6
 
-Because every engine origin must sit on a multiple of 50 um, the closest
-step between engines is 250 um east to west and 150 um north to south, which
-leaves 48.31 um and 15.54 um between neighbouring outlines.
+Because every engine must keep this offset to a grid of 50 um, the closest
+step between engines is 200 um east to west and 150 um north to south, which
+leaves 3.98 um and 19.32 um between neighbouring outlines.
 
 Off this alignment the drop changes. Only a shift of half a pitch (25 um in x
 and y) has been analysed, as an estimate with OpenROAD's power-grid
-analysis. With that shift the VSS bumps lie only at y = 75 and 125 um, so
-nothing feeds VSS near the south band of register files.
+analysis. With that shift the VSS bumps lie only at y = 72.5 and 122.5 um,
+so nothing feeds VSS near the south band of register files.
 
-.. list-table:: Worst static drop at the virus power, run 13
+.. list-table:: Worst static drop at the virus power, run 22
    :header-rows: 1
 
    * - Rail
@@ -154,19 +156,20 @@ nothing feeds VSS near the south band of register files.
      - Shifted 25 um, estimate
      - Worst point
    * - VDD
-     - 1.85% (13.0 mV)
-     - 1.77% (12.42 mV)
-     - 1.62% (11.36 mV)
-     - ``clock_sram_9`` at (148.338, 97.47) um when aligned, ``clock_sram_4`` at (173.718, 33.75) um when shifted
+     - 1.74% (12.2 mV)
+     - 1.55% (10.86 mV)
+     - 1.86% (13.03 mV)
+     - ``heap.narrow[5].macro[1].regfile.macro`` at (98.026, 103.44) um when aligned, ``clock_sram_5`` at (142.668, 127.17) um when shifted
    * - VSS
-     - 2.13% (14.9 mV)
-     - 1.94% (13.60 mV)
-     - 3.10% (21.68 mV)
-     - ``clkbuf_3_5_0_heap.stage[7].level.next_clock`` at (148.176, 29.7) um in all three
+     - 1.73% (12.1 mV)
+     - 1.59% (11.13 mV)
+     - 3.09% (21.60 mV)
+     - ``clkbuf_0_heap.stage[8].level.write_clock`` at (130.356, 21.06) um in all three
 
-In run 13 the aligned grid meets the limit of 2.4% at the virus power on both
-rails. With the shift, VSS reaches 3.10% and misses it, so keep every engine
-on the alignment above.
+The aligned grid meets the limit of 2.4% at the virus power on both rails.
+With the shift, VSS reaches 3.09% and misses it, so keep every engine on the
+alignment above. The IR record ("IR drop record") gives the same figures for
+run 23.
 
 Power and IR drop
 -----------------
@@ -180,7 +183,7 @@ the testbench's virus workload over 1,000 core cycles at the typical corner
    :header-rows: 1
 
    * - Figure
-     - Run 13
+     - Run 23
      - Source
    * - Virus power, TT 0.7 V
      - 100.8 mW
@@ -189,24 +192,24 @@ the testbench's virus workload over 1,000 core cycles at the typical corner
      - 126.0 mW
      - Scaled from sign-off
    * - Worst drop, VDD, at 1.0 x
-     - 1.85% (13.0 mV)
+     - 1.74% (12.2 mV)
      - Sign-off
    * - Worst drop, VSS, at 1.0 x
-     - 2.13% (14.9 mV)
+     - 1.73% (12.1 mV)
      - Sign-off
    * - Worst drop, VDD, at 1.25 x
-     - 2.32%
+     - 2.18%
      - Scaled from sign-off
    * - Worst drop, VSS, at 1.25 x
-     - 2.67%
+     - 2.17%
      - Scaled from sign-off
 
 Sign-off solves the block's grid with ideal supplies at the bump feed
 points. The drop in the bumps, the package and any chip-level grid above the
 block is not included and adds to the block's own drop, so the chip's IR
-budget must be shared out between the chip and the block. In run 13 the
-block alone takes 1.85% on VDD and 2.13% on VSS of the 2.4% at the virus
-power, which leaves 0.55% and 0.27% of the supply for the chip. The virus
+budget must be shared out between the chip and the block. In run 23 the
+block alone takes 1.74% on VDD and 1.73% on VSS of the 2.4% at the virus
+power, which leaves 0.66% and 0.67% of the supply for the chip. The virus
 power counts each register file at more than the requirements give it, as
 Status explains, so the block's own drops above are pessimistic.
 
@@ -244,7 +247,7 @@ the mean arrival that the port budgets count from. Sign-off's register
 figures leave out the register-file clock pins. The clock report covers the slow
 and fast corners only.
 
-.. list-table:: ``core_clk`` tree, run 13 (ps)
+.. list-table:: ``core_clk`` tree, run 23 (ps)
    :header-rows: 1
    :widths: 40 12 12 12 24
 
@@ -254,62 +257,57 @@ and fast corners only.
      - FF
      - Source
    * - Insertion delay to the latest clock pin
-     - 329.1
+     - 326.1
      -
-     - 221.1
+     - 218.5
      - Clock report
-   * - Earliest clock pin
-     - 277.2
+   * - Earliest clock pin, a register file's
+     - 257.5
      -
-     - 184.7
+     - 169.1
      - Clock report
    * - Mean arrival
-     - 300.7
+     - 301.7
      -
-     - 200.5
+     - 201.0
      - Clock report
-   * - Skew
-     - 51.9
+   * - Skew over all clock pins
+     - 68.7
      -
-     - 36.4
+     - 49.4
      - Clock report
    * - Register-file clock pins
-     - 286.1 to 305.7
+     - 257.5 to 277.1
      -
-     - 191.1 to 200.0
+     - 169.1 to 184.9
      - Clock report
    * - Port register farthest from the mean
-     - 19.9
+     - 19.7
      -
-     - 19.4
+     - 14.1
      - Clock report
-   * - Registers, earliest to latest
-     - 256.5 to 304.4
-     - 202.2 to 239.2
-     - 172.0 to 205.4
+   * - Mean arrival at the port registers
+     - 279.2
+     - 218.6
+     - 186.9
      - Sign-off
-   * - Mean arrival at the registers
-     - 278.2
-     - 217.9
-     - 186.4
-     - Sign-off
-   * - Skew between registers
-     - 47.9
-     - 37.0
-     - 33.4
-     - Sign-off
-   * - Port register farthest from the mean
-     - 18.7
-     - 17.2
-     - 17.8
+   * - Port register farthest from that mean
+     - 18.2
+     - 15.5
+     - 14.2
      - Sign-off
    * - Worst clock-pin slew
      -
-     - 54.4 (limit 60)
+     - 48.5 (limit 60)
      -
      - Sign-off
 
-.. list-table:: Mean arrival of the slow clocks, run 13, sign-off (ps)
+The register files are clocked about 40 ps ahead of the registers on
+purpose, since their 240 ps clock-to-output starts the heap's stage paths.
+They are the earliest clock pins, and they set most of the skew. Balance the
+spine to the mean arrival, not to the earliest pin.
+
+.. list-table:: Mean arrival of the slow clocks' port registers, run 23, sign-off (ps)
    :header-rows: 1
 
    * - Clock
@@ -317,13 +315,13 @@ and fast corners only.
      - TT
      - FF
    * - ``ring_clk``
-     - 68.0
-     - 50.1
-     - 40.7
+     - 67.5
+     - 49.7
+     - 40.6
    * - ``tap_tck``
-     - 114.6
-     - 80.9
-     - 63.1
+     - 93.5
+     - 66.8
+     - 52.8
 
 Port budgets
 ------------
@@ -460,12 +458,12 @@ build to the next. The TAP flip-flops are not scanned.
      - Scan in
      - Scan out
      - Clock
-     - Flip-flops in run 13 (scan flush)
+     - Flip-flops in run 23 (scan flush)
    * - 0 to 15
      - ``test_si[15:0]``
      - ``test_so[15:0]``
      - ``core_clk``
-     - 959 each in chains 0 to 12, 958 each in chains 13 to 15
+     - 963 each in chains 0 to 12, 962 each in chains 13 to 15
    * - 16
      - ``test_si[16]``
      - ``test_so[16]``
@@ -475,10 +473,10 @@ build to the next. The TAP flip-flops are not scanned.
      -
      -
      -
-     - 15,424
+     - 15,488
 
 A chain may invert between its scan input and output, and the netlist shows
-which do. In run 13 chains 13, 14 and 15 do not invert, and every other
+which do. In run 23 chains 13, 14 and 15 do not invert, and every other
 chain does.
 
 MBIST through the TAP
@@ -562,40 +560,36 @@ driving cells removed. A driving cell on the clock pin would otherwise be
 counted into every arc of the model.
 
 The LEF abstract and the two Liberty models that go with this guide were
-built from run 13's final layout. The abstract is the same as run 11's, and
-the Liberty models are new with run 13.
+built from run 22's final layout, and run 23 rebuilt them identically. They
+are new with release 1.1, for the smaller outline, the moved pins and the
+new bump offset.
 
 Status
 ------
 
-Run 13 passed every sign-off item. Its verdict still read SIGNOFF FAIL,
-because the pending list of commit ``f3c0439`` kept rows for the IR drop,
-the signal slew and the clock slew, although nothing failed under them any
-more. Those rows have since been removed. Two items remain open in the
-sign-off pending list, and both bear on integration:
+Run 23 passed every sign-off item and every check of the project's own. Two
+items remain open in the sign-off pending list:
 
 .. list-table::
    :header-rows: 1
    :widths: 36 38 26
 
    * - Item
-     - Run 13
-     - Limit
-   * - Clock-to-output of ``ring_o_data[4]`` to ``[10]`` in the Liberty models, against the layout's own timing at 5 fF
-     - Model 3.3 to 4.6 ps faster at SS, 2.0 to 2.4 ps faster at FF
-     - 2 ps or 2%
+     - Run 23
+     - Target
+   * - Setup margin at SS
+     - +8.4 ps
+     - 15 ps, aimed at for this release; 0 ps required
    * - Power of each register file in the virus power
      - 7.87 mW, its own Liberty power of 5.87 mW plus the locked 2.0 mW, so 100.8 mW for the block
      - 2.0 mW, as the requirements state, which would put the block near 42 mW (estimate)
 
-The output buffers of the seven ``ring_o_data`` ports sit away from their
-pins, and the models leave the wire between buffer and pin out of their
-load. The models therefore give these outputs a few picoseconds less delay
-than the layout has, which is small against the ring's budget of 2.5 ns.
-Placing the buffers at their pins is a layout change that no run has made
-yet.
+The setup row leaves the block's timing met, with less margin than was
+aimed at. The power row means that the virus power, and both static drops
+with it, overstate the block for chip planning. The drops pass at the
+higher power. "Run 13: closure of the open sign-off items", Static IR drop,
+gives the details.
 
-The power row means that the virus power, and both static drops with it,
-overstate the block for chip planning. The drops pass at the higher power.
-"Run 13: closure of the open sign-off items", Static IR drop, gives the
-details.
+Hold at FF is +6.6 ps, against the 4 to 6 ps by which flat timing at the top
+read hold inside a block worse than the block alone, so check hold in flat
+timing at the top.

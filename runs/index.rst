@@ -210,18 +210,43 @@ fast corner. A dash means the stage did not produce the figure.
      - 0
      - 11,280.0
      - 72,948
+   * - 22 (closure at the 54% outline)
+     - 4
+     - final, whole sign-off run
+     - +8.4
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 11,293.0
+     - 73,003
+   * - 23 (release 1.1 build, make signoff)
+     - 4
+     - final, whole sign-off run and release run
+     - +8.4
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 11,293.0
+     - 73,003
 
-Each run has a record beside this table, named after its number (``r01_batch.rst``
-to ``r14_release.rst``). Runs 05, 06 and 12 made no layout, so they have no
-row. The IR record is ``ir.rst``, the hand-off views are recorded in
-``views.rst``, and ``signoff.csv`` holds the figures of the last whole sign-off
-run (run 14). Release 1.0 is described in ``release_1.0.rst``.
+Each run has a record beside this table, named after its number
+(``r01_batch.rst`` to ``r23_release.rst``); runs 16 and 17 share
+``r16_setup_margin.rst``, and runs 18 to 21 share ``r18_stage_paths.rst``.
+Runs 05, 06 and 12 made no layout, so they have no row, and run 19 was
+stopped after placement (+20.5 ps), where runs 20 and 21 took over its placed
+database. The IR record is ``ir.rst``, the hand-off views are recorded in
+``views.rst``, and ``signoff.csv`` holds the figures of the last whole
+sign-off run (run 23). Release 1.0 is described in ``release_1.0.rst`` and
+release 1.1 in ``release_1.1.rst``.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``c5819ee``, the last commit that changed
-``rtl/``. Run 11 built it from a clean checkout through sign-off, where rtl,
-equiv, gatesim, bench, mutants and coverage pass and setup and hold are met,
-and none of its misses calls for an RTL change. An RTL change from here on
-needs a reason from a report, a review or a failing test.
+Release 1.0 froze the RTL at commit ``c5819ee``. Run 14's worst setup path
+(+0.4 ps) was the reason for the two RTL changes of release 1.1, commits
+``6fe738d`` and ``a972ad3`` (finding T1 of the design review), which change
+no port and no cycle behaviour. The testbench was locked for this release and
+passes unchanged. An RTL change from here on needs a reason from a report, a
+review or a failing test.

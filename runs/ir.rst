@@ -421,3 +421,130 @@ Power by group, from the sign-off run's instances (the register files with their
      - 420,682
      - 0.00
      - 0.0
+
+6_final.odb, sign-off run of 2026-12-26 08:57 UTC, commit 2ab0311 with local changes
+------------------------------------------------------------------------------------
+
+The power is the sign-off run's (100.79 mW at 0.7 V, SRAMs included). The estimates are OpenROAD's analyze_power_grid with the platform's layer resistances, fed at 16 um squares under the pads, and are not sign-off figures.
+
+This is run 23, the release 1.1 build, with the outline of 196.02 x 130.68 um
+and the bump rows moved to 22.5 um (VDD) and 47.5 um (VSS). The local change
+is the runs/signoff.csv that the same run wrote with --record. The grid
+itself (straps, pitches and vias) is the one of run 13. The drop against
+release 1.0 (run 14), both at 100.8 mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Run 14
+     - Run 23
+   * - VDD, sign-off
+     - 1.852% at ``clock_sram_9`` (148.338, 97.47)
+     - 1.741% at ``heap.narrow[5].macro[1].regfile.macro`` (98.026, 103.44)
+   * - VSS, sign-off
+     - 2.133% at ``clkbuf_3_5_0_heap.stage[7].level.next_clock`` (148.176, 29.7)
+     - 1.735% at ``clkbuf_0_heap.stage[8].level.write_clock`` (130.356, 21.06)
+   * - VDD, bumps shifted 25 um, estimate
+     - 1.623%
+     - 1.861%
+   * - VSS, bumps shifted 25 um, estimate
+     - 3.096%
+     - 3.086%
+
+VSS fell by 0.40 points and VDD by 0.11 points. The worst VDD point is now a
+level 5 register file, and the worst VSS point the first clock buffer of the
+level 8 write registers. What moved the drop between the two layouts was not
+analysed. With the bumps shifted, VSS still misses 2.4%, so the block must
+sit on the bump grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Source
+     - Worst drop (mV)
+     - Share of supply (%)
+     - Share at 1.25 x (%)
+     - Instance
+     - Location (um)
+   * - VDD
+     - sign-off
+     - 12.20
+     - 1.741
+     - 2.177
+     - ``heap.narrow[5].macro[1].regfile.macro``
+     - (98.026, 103.44)
+   * - VSS
+     - sign-off
+     - 12.10
+     - 1.735
+     - 2.168
+     - ``clkbuf_0_heap.stage[8].level.write_clock``
+     - (130.356, 21.06)
+   * - VDD
+     - estimate, design bumps
+     - 10.86
+     - 1.551
+     - 1.939
+     - ``heap.narrow[5].macro[1].regfile.macro``
+     - (98.026, 103.44)
+   * - VSS
+     - estimate, design bumps
+     - 11.13
+     - 1.590
+     - 1.988
+     - ``clkbuf_0_heap.stage[8].level.write_clock``
+     - (130.356, 21.06)
+   * - VDD
+     - estimate, bumps shifted 25 um in x and y
+     - 13.03
+     - 1.861
+     - 2.326
+     - ``clock_sram_5``
+     - (142.668, 127.17)
+   * - VSS
+     - estimate, bumps shifted 25 um in x and y
+     - 21.60
+     - 3.086
+     - 3.857
+     - ``clkbuf_0_heap.stage[8].level.write_clock``
+     - (130.356, 21.06)
+
+Power by group, from the sign-off run's instances (the register files with their added figure):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Instances
+     - Power (mW)
+     - Share (%)
+   * - register files
+     - 10
+     - 78.69
+     - 78.1
+   * - clock tree and gates
+     - 2,225
+     - 9.00
+     - 8.9
+   * - registers
+     - 15,555
+     - 8.63
+     - 8.6
+   * - logic
+     - 45,353
+     - 2.49
+     - 2.5
+   * - repair buffers
+     - 4,918
+     - 1.70
+     - 1.7
+   * - hold buffers
+     - 4,952
+     - 0.28
+     - 0.3
+   * - fill and taps
+     - 382,443
+     - 0.00
+     - 0.0

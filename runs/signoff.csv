@@ -2,16 +2,16 @@ name,figure,value
 topk,bench_virus_rows_per_kcycle,8000
 topk,bench_virus_window_end_ns,2458.4
 topk,bench_virus_window_start_ns,1515.4
-topk,cell_area_um2,11644.6
-topk,core_area_um2,25685.7
-topk,die_area_um2,27119.2
+topk,cell_area_um2,11293
+topk,core_area_um2,24223.2
+topk,die_area_um2,25615.9
 topk,excepted_endpoints,612
 topk,exceptions,16
-topk,hold_slack_ns,0.007184
+topk,hold_slack_ns,0.006605
 topk,max_delays_ns,35.943
 topk,period_ns,0.943
-topk,power_mw,100.836
-topk,setup_slack_ns,0.000393
-topk,synth_cells,66037
-topk,timed_endpoints,97066
-topk,wire_length_um,561840
+topk,power_mw,100.79
+topk,setup_slack_ns,0.008437
+topk,synth_cells,65386
+topk,timed_endpoints,97450
+topk,wire_length_um,531845

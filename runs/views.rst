@@ -197,6 +197,28 @@ layout the check fails on seven ``ring_o_data`` ports (``signoff/pending``),
 so a planted fault would show nothing. The bad model in ``tests/cases`` and
 ``make check-liberty-fault`` stand in until the clean layout passes.
 
+Release 1.1
+-----------
+
+Run 15 moved every port buffer to its pin, and the check still failed on
+``ring_o_data[9]`` to ``[12]``, whose pins lay under the level 7 register
+file: the legalizer put their buffers 5 to 8 um away beside it. From commit
+``b3414ca`` the ring and test pins end 3 um west of the register files, and
+the check passed on every arc of run 21, run 22 and run 23:
+
+.. code-block:: text
+
+   liberty check: slow, 3748 arcs, 0 failed
+   liberty check: fast, 3748 arcs, 0 failed
+   LIBERTY CHECK PASS
+
+The committed LEF abstract and Liberty models now come from run 22's layout,
+with the supply pins at the bump rows of the 130.68 um die (VDD from 22.5
+um, VSS from 47.5 um), and run 23 rebuilt them identically. The check still
+has no ``[[fault]]`` in the sign-off configuration: it took about 12 minutes
+on run 22, and a planted fault would repeat it in every sign-off run.
+``make check-liberty-fault`` shows it failing on a bad model.
+
 Not checked
 -----------
 
