@@ -35,7 +35,8 @@ The lock item compared the locked testbench and limits (3 of 3 items) in
 both runs. The release run took 2,388 s, planted the clock report's slow
 fault as well, and all seven faults failed as they must. Its record item
 compared the figures with the ``runs/signoff.csv`` that the first run had
-written. The project's own checks then ran on the same build:
+written. Inside ``make signoff``, the project's own checks ran after its
+sign-off run, beside the release run:
 
 .. code-block:: text
 
