@@ -20,7 +20,7 @@ export RTL_FILES := rtl/topk_pkg.sv $(sort $(filter-out rtl/topk_pkg.sv,$(wildca
 SDC ?= constraints/func.sdc
 export SDC_FILE := $(SDC)
 
-STAGES := synth floorplan pins macros taps pdn gpl scan resize place cts grt drt eco fill final gds
+STAGES := synth floorplan pins macros taps pdn gpl scan spares resize place cts grt drt eco fill final gds
 .PHONY: all $(STAGES) views signoff floorplan-check gpl-check synth-units clean FORCE
 all: place
 
@@ -32,6 +32,7 @@ taps: $(OUT)/2_4_taps.odb
 pdn: $(OUT)/2_5_pdn.odb
 gpl: $(OUT)/3_1_gpl.odb
 scan: $(OUT)/3_2_scan.odb
+spares: $(OUT)/3_2_spares.odb
 resize: $(OUT)/3_3_resize.odb
 place: $(OUT)/3_place.odb
 cts: $(OUT)/4_cts.odb
@@ -74,7 +75,7 @@ synth-units: | $(OUT)
 # Floorplan and scan flops
 $(STAMPS)/floorplan: $(OUT)/1_synth.v FORCE
 	@$(STAMP) $@ $< flow/floorplan.py flow/scan_swap.py flow/load.tcl $(TOOL_VERSIONS) \
-	  =$(UTILIZATION) =$(AREA_GROWTH) =$(ASPECT) =$(CORE_MARGIN) =$(TAP_CELL) =$(TAP_DISTANCE) "=$(CELL_LEFS)" "=$(SLOW_LIBS)"
+	  =$(UTILIZATION) =$(AREA_GROWTH) =$(SPARE_SHARE) =$(ASPECT) =$(CORE_MARGIN) =$(TAP_CELL) =$(TAP_DISTANCE) "=$(CELL_LEFS)" "=$(SLOW_LIBS)"
 
 $(OUT)/2_1_floorplan.odb: $(STAMPS)/floorplan
 	$(call run_stage,2_1_floorplan,INPUT_NETLIST=$(OUT)/1_synth.v OUTPUT_DB=$@ $(OPENROAD_PYTHON) flow/floorplan.py)
@@ -116,8 +117,8 @@ $(OUT)/3_1_gpl.odb: $(STAMPS)/gpl
 	$(call run_stage,3_1_gpl,INPUT_DB=$(OUT)/2_5_pdn.odb OUTPUT_DB=$@ $(OPENROAD) flow/gpl.tcl)
 
 # Checks that CI runs on the globally placed design with its scan chains
-gpl-check: $(OUT)/3_2_scan.odb
-	$(call run_stage,gpl_check,INPUT_DB=$(OUT)/3_2_scan.odb $(OPENROAD) flow/check.tcl)
+gpl-check: $(OUT)/3_2_spares.odb
+	$(call run_stage,gpl_check,INPUT_DB=$(OUT)/3_2_spares.odb $(OPENROAD) flow/check.tcl)
 
 # Scan chains by location
 $(STAMPS)/scan: $(OUT)/3_1_gpl.odb FORCE
@@ -126,19 +127,27 @@ $(STAMPS)/scan: $(OUT)/3_1_gpl.odb FORCE
 $(OUT)/3_2_scan.odb: $(STAMPS)/scan
 	$(call run_stage,3_2_scan,INPUT_DB=$(OUT)/3_1_gpl.odb OUTPUT_DB=$@ $(OPENROAD_PYTHON) flow/scan_stitch.py)
 
+# Spare cells by region
+$(STAMPS)/spares: $(OUT)/3_2_scan.odb FORCE
+	@$(STAMP) $@ $< flow/spares.py flow/load.tcl =$(SPARE_SHARE) =$(AREA_GROWTH) =$(TAP_CELL)
+
+$(OUT)/3_2_spares.odb: $(STAMPS)/spares
+	$(call run_stage,3_2_spares,INPUT_DB=$(OUT)/3_2_scan.odb OUTPUT_DB=$@ REPORTS=$(REPORTS) $(OPENROAD_PYTHON) flow/spares.py)
+
 # Electrical repair
-$(STAMPS)/resize: $(OUT)/3_2_scan.odb FORCE
+$(STAMPS)/resize: $(OUT)/3_2_spares.odb FORCE
 	@$(STAMP) $@ $< $(SDC) flow/resize.tcl flow/repair_procs.tcl flow/load.tcl =$(SLEW_MARGIN) =$(CAP_MARGIN) =$(SETUP_MARGIN)
 
 $(OUT)/3_3_resize.odb: $(STAMPS)/resize
-	$(call run_stage,3_3_resize,INPUT_DB=$(OUT)/3_2_scan.odb OUTPUT_DB=$@ $(OPENROAD) flow/resize.tcl)
+	$(call run_stage,3_3_resize,INPUT_DB=$(OUT)/3_2_spares.odb OUTPUT_DB=$@ $(OPENROAD) flow/resize.tcl)
 
 # Detailed placement and timing reports
 $(STAMPS)/place: $(OUT)/3_3_resize.odb FORCE
-	@$(STAMP) $@ $< $(SDC) flow/place.tcl flow/area_report.tcl flow/load.tcl
+	@$(STAMP) $@ $< $(SDC) flow/place.tcl flow/spare_list.py flow/area_report.tcl flow/load.tcl
 
 $(OUT)/3_place.odb: $(STAMPS)/place
 	$(call run_stage,3_place,INPUT_DB=$(OUT)/3_3_resize.odb OUTPUT_DB=$@ REPORTS=$(REPORTS) $(OPENROAD) flow/place.tcl)
+	$(call run_stage,3_place_spares,INPUT_DB=$@ OUTPUT=$(OUT)/spares_placed.tsv $(OPENROAD_PYTHON) flow/spare_list.py)
 	$(call run_stage,3_place_image,INPUT_DB=$@ OUTPUT_IMAGE=$(REPORTS)/place.png QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-root $(OPENROAD) flow/image.tcl)
 
 # Layout picture of a stage
@@ -231,10 +240,10 @@ VIEW_CORNERS := slow fast
 VIEW_MODES := func shift mbist
 VIEW_FILES = $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef) \
-  $(foreach mode,$(VIEW_MODES),$(VIEWS)/sdc/$(mode).sdc)
+  $(foreach mode,$(VIEW_MODES),$(VIEWS)/sdc/$(mode).sdc) $(VIEWS)/$(DESIGN)_spares.tsv
 .PHONY: manifest update-views check-liberty-fault
 .PRECIOUS: $(STAMPS)/views_% $(STAMPS)/sdc_%
-views: $(VIEW_FILES) $(foreach corner,$(VIEW_CORNERS),$(REPORTS)/final_clock_$(corner).rpt)
+views: $(VIEW_FILES) $(foreach corner,$(VIEW_CORNERS),$(REPORTS)/final_clock_$(corner).rpt) $(REPORTS)/spares.png
 
 $(OUT)/power_sources.toml: $(OUT)/2_5_pdn.odb
 
@@ -247,6 +256,20 @@ $(VIEWS)/$(DESIGN).lef: $(STAMPS)/abstract
 	@mkdir -p $(VIEWS)
 	$(call run_stage,abstract,INPUT_DB=$(OUT)/6_final.odb OUTPUT_LEF=$(OUT)/abstract_raw.lef $(OPENROAD) flow/abstract.tcl)
 	$(call run_stage,abstract_pins,python3 flow/abstract.py $(OUT)/abstract_raw.lef $(OUT)/power_sources.toml $(OUT)/6_final.v $@)
+
+# Spare cells as legalized at placement, checked against the final database
+$(STAMPS)/spare_list: $(OUT)/6_final.odb FORCE
+	@$(STAMP) $@ $(OUT)/6_final.odb $(OUT)/spares_placed.tsv flow/spare_list.py $(TOOL_VERSIONS)
+
+$(VIEWS)/$(DESIGN)_spares.tsv: $(STAMPS)/spare_list
+	@mkdir -p $(VIEWS)
+	$(call run_stage,spare_list,INPUT_DB=$(OUT)/6_final.odb REFERENCE=$(OUT)/spares_placed.tsv OUTPUT=$@ \
+	  $(OPENROAD_PYTHON) flow/spare_list.py)
+
+# Layout picture of the GDS with the spare clusters marked
+$(REPORTS)/spares.png: $(OUT)/6_final.gds $(VIEWS)/$(DESIGN)_spares.tsv flow/spare_image.py
+	$(call run_stage,spare_image,klayout -zz -rd gds=$(OUT)/6_final.gds -rd spares=$(VIEWS)/$(DESIGN)_spares.tsv \
+	  -rd layer_properties=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd output=$@ -r flow/spare_image.py)
 
 $(VIEWS)/$(DESIGN).v: $(OUT)/6_final.v
 	@mkdir -p $(VIEWS)
@@ -303,8 +326,9 @@ manifest: $(VIEW_FILES) $(OUT)/6_final.gds
 	done >> $(OUT)/views_manifest.tsv
 	@cat $(OUT)/views_manifest.tsv
 
-# Copy the LEF and the Liberty models into views/, where sign-off compares them with a fresh build
-update-views: $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
+# Copy the LEF, the Liberty models and the spare list into views/, where sign-off compares them with a fresh build
+update-views: $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) \
+  $(VIEWS)/$(DESIGN)_spares.tsv
 	@mkdir -p views
 	cp $^ views/
 

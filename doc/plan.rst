@@ -601,11 +601,11 @@ Core size
 ~~~~~~~~~
 
 The outline is a 3:2 rectangle (width to height). The 54% utilization target
-is that of the final layout, counting standard cells, taps and macros, so the
-core is sized from the synthesized netlist with an allowance for the cells
-that are added later. The floorplan script sums the areas after the scan
-swap, multiplies the cell area by a growth of 1.10, adds the macros and the
-taps, and divides by 0.54.
+is that of the final layout, counting standard cells, spare cells, taps and
+macros, so the core is sized from the synthesized netlist with an allowance
+for the cells that are added later. The floorplan script sums the areas after
+the scan swap, multiplies the cell area by a growth of 1.10 and then by 1.02
+for the spare cells, adds the macros and the taps, and divides by 0.54.
 
 The growth was measured on run 21, the first build with the present repair
 margins and clock tree. Its cells grew from 10,244.5 um2 after the scan swap
@@ -623,23 +623,26 @@ leaf and the smaller hold margin, and ended at 52.2%.
    * - Cells after synthesis and the scan swap, ``BATCH`` 4
      - 10,244.5
    * - The same, times the growth of 1.10
-     - 11,269.0
+     - 11,268.9
+   * - The same, with 2% of spare cells
+     - 11,494.3
    * - 2 x 128x64 (8.36 x 33.6 um), 2 x 64x64 (8.36 x 28.0 um), 6 x 32x46 (6.08 x 16.8 um)
      - 1,642.8
-   * - 4,513 taps of 0.029 um2, one each 25 um of row and one at each row end
-     - 131.6
+   * - 4,584 taps of 0.029 um2, one each 25 um of row and one at each row end
+     - 133.7
    * - Total for the final layout
-     - 13,043.3
+     - 13,270.8
 
-At 54% this needs 24,154 um2 of core. The die is 3:2 with a core margin of
+At 54% this needs 24,575 um2 of core. The die is 3:2 with a core margin of
 2.16 um on each side (eight rows, forty sites), which keeps the core on the
 row and site grid and gives the pins room for their first via, so the core
-is 2.16 um wider than 1.5 times its height. That gives 467.3 rows of 0.27 um.
-The script takes the even row count nearer the target, 468 rows, so the core
-is 191.700 x 126.360 um (3,550 sites) and the planned utilization is 53.8%.
-With 466 rows it would be 54.3%. The die is therefore 196.020 x 130.680 um
-(25,615.9 um2), inside the outline goal of 26,500 um2. The tap estimate counts
+is 2.16 um wider than 1.5 times its height. That gives 471.4 rows of 0.27 um.
+The script takes the even row count nearer the target, 472 rows, so the core
+is 193.320 x 127.440 um (3,580 sites) and the planned utilization is 53.9%.
+With 470 rows it would be 54.3%. The die is therefore 197.640 x 131.760 um
+(26,041.0 um2), inside the outline goal of 26,500 um2. The tap estimate counts
 the rows under the macros, which get no taps, so it is about 20 um2 high.
+Release 1.1 had no spare cells and a die of 196.020 x 130.680 um.
 
 Regions
 ~~~~~~~
@@ -673,6 +676,111 @@ corners at about 0.22 um (four to five M4 tracks). The ring pins sit on M5 on
 the south edge, centred at 45% of its length. The TAP and scan pins take the
 west half of the north edge. ``core_clk`` (on M7) and ``core_rst_n`` sit at
 the northeast corner.
+
+Spare cells
+~~~~~~~~~~~
+
+The layout holds clusters of spare cells, so that a functional fix can be
+made in the metal layers alone once the base layers are frozen. The spare
+stage (``flow/spares.py``) adds them after global placement and scan
+stitching, and ``flow/spare_list.py`` writes their names and places into
+``views/topk_spares.tsv``.
+
+Each cluster holds the 19 cells below, 2.158 um2 in all, chosen for the fixes
+that this block could plausibly need. An enable is gated with an AND, OR,
+NAND or NOR gate and an inverter. A compare bit is changed with an XOR or
+XNOR gate, an AND-OR-invert or OR-AND-invert gate, or the majority gate that
+forms a carry of a magnitude compare. A register stage takes the cluster's
+two flip-flops. A constant, such as a bit of the ID register's version field,
+is changed by moving its pin to the spare TIEHI or TIELO cell. The buffer
+drives a long new connection.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Use
+   * - 2 x ``INVx1``, 1 x ``BUFx2``
+     - Inversion, drive
+   * - 2 x ``NAND2x1``, 2 x ``NOR2x1``, 1 x ``AND2x2``, 1 x ``OR2x2``
+     - Gating an enable
+   * - 1 x ``XOR2x2``, 1 x ``XNOR2x1``, 1 x ``AOI22x1``, 1 x ``OAI22x1``, 1 x ``MAJx2``
+     - Changing a compare bit
+   * - 2 x ``DFFHQNx1``
+     - Adding a register stage
+   * - 1 x ``TIEHIx1``, 1 x ``TIELOx1``
+     - Changing a constant
+   * - 1 x ``TIELOx1``
+     - Holds every input of the cluster low
+
+All cells are LVT. The spare area is 2% of the expected final cell area,
+which places a cluster within about 13 um of 95% of the registers, so a fix
+adds only a short wire, and it keeps the die inside the outline goal. With
+run 24's synthesis that is 222.3 um2 in 103 clusters (1,957 cells).
+
+The stage shares the clusters out over the regions of the data flow in
+proportion to each region's standard-cell area, at least one each. A region
+is named by its registers, and every other cell joins the region of its
+nearest register through the netlist. Within a region the clusters go to the
+area-weighted centres of its cells, each moved onto the nearest of those
+cells, so that none starts inside a register file or its halo. Each heap
+level's clusters therefore lie beside its own registers or register files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Registers
+     - Cell area (um2)
+     - Clusters
+   * - prefilter
+     - Ingress slice, prefilter, threshold pipe, survivor FIFO
+     - 3,255.3
+     - 33
+   * - sort
+     - Sorter and feeder
+     - 1,150.0
+     - 12
+   * - heap0 to heap8
+     - Each heap level's stage, registers or register-file wrapper and request registers, with the heap entry at level 0
+     - 227.9, 400.9, 482.6, 682.0, 984.1, 276.7, 390.7, 433.6, 455.6
+     - 2, 4, 5, 7, 10, 3, 4, 4, 4
+   * - drain
+     - Heap drain, egress, query control, core reset synchronizer
+     - 1,255.2
+     - 13
+   * - ring
+     - Ring station, ring reset synchronizer (``ring_clk``)
+     - 53.0
+     - 1
+   * - test
+     - TAP and MBIST controller
+     - 79.8
+     - 1
+
+Every input of a cluster is tied to its own ``TIELOx1`` through the net
+``spare_REGION_N_low``, and every output is left open. Cells are named
+``spare_REGION_N_KIND_COPY`` (``spare_heap4_3_xor2_0``), so a later stage and
+sign-off can find them. The placement stage fixes them (FIRM) where they
+were legalized. The gates, tie cells and tie nets are do-not-touch, so no
+repair resizes, buffers or removes them. The flip-flops are not, because a
+do-not-touch clock sink stops the tree builder, and they have no timing path
+for repair to work on. ``make views`` checks that every spare cell is still
+where placement put it, with its inputs on its tie net and its outputs open.
+
+The spare flip-flops are clocked from the start. Each cluster's two
+flip-flops take ``core_clk``, the ring cluster's take ``ring_clk``, and the
+test cluster has one on ``tap_tck`` and one on ``core_clk``. The tree builder
+therefore balances them with the other registers of their leaf, and a fix
+only connects D and QN. They are plain ``DFFHQNx1`` flip-flops and are not on
+a scan chain, so that a fix can take one without cutting a chain. A register
+stage added with a spare flip-flop is therefore not scanned, and the
+floorplan and scan check counts the spare flip-flops apart.
+
+In a metal-only change, the fix's gate inputs are taken off the tie net and
+connected to the fix's nets, its output is connected, and only the changed
+nets are routed. The post-route stage keeps the wires of every unchanged net
+(see "Post-route stage" under "Timing budgets").
 
 Macros and channels
 ~~~~~~~~~~~~~~~~~~~

@@ -49,6 +49,11 @@ print(f"floorplan: {cells} cells, {cell_area:.1f} um2 of cells, {macro_area:.1f}
 growth = float(os.environ["AREA_GROWTH"])
 cell_area *= growth
 print(f"floorplan: {cell_area:.1f} um2 of cells expected in the final layout (growth {growth})")
+
+# Add the spare cells, which are sized from the same expected area
+spare_share = float(os.environ["SPARE_SHARE"])
+cell_area *= 1 + spare_share
+print(f"floorplan: {cell_area:.1f} um2 with {100 * spare_share:g}% of spare cells")
 utilization = float(os.environ["UTILIZATION"])
 aspect = float(os.environ["ASPECT"])
 margin = float(os.environ["CORE_MARGIN"])

@@ -8,6 +8,17 @@ set_routing_layers -signal $::env(ROUTING_LAYERS) -clock M4-M7
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# Fix the spare cells where they were legalized
+# Later stages legalize around them, so a metal-only change finds them here.
+set spares 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match spare_* [$inst getName]] } {
+    $inst setPlacementStatus FIRM
+    incr spares
+  }
+}
+puts "place: $spares spare cells fixed"
 global_connect
 check_power_grid -net VDD
 check_power_grid -net VSS

@@ -122,13 +122,13 @@ foreach {port chain} $chains {
   }
 }
 
-# Remove repair buffers left without loads
+# Remove repair buffers left without loads, spare cells aside
 set removed 0
 set found 1
 while { $found } {
   set found 0
   foreach inst [$block getInsts] {
-    if { ![string match BUF* [[$inst getMaster] getName]] } {
+    if { ![string match BUF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]] } {
       continue
     }
     set output [[$inst findITerm Y] getNet]

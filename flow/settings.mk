@@ -76,6 +76,11 @@ export TAP_DISTANCE := 25
 # Power grid
 export PDN_M5_PITCH := 5.4
 
+# Spare cells
+# Clusters of spare gates, tie cells and registers take 2% of the expected final
+# cell area, placed after global placement and counted in the core's size.
+export SPARE_SHARE := 0.02
+
 # Placement
 export PLACE_DENSITY := 0.62
 

@@ -45,8 +45,9 @@ print(f"cell mix: {database}")
 
 # Count cells by kind and threshold voltage
 # Fill and decap only occupy space that is left over, so they count in neither figure.
-counts = {"logic": 0, "slvt": 0, "taps": 0, "macros": 0, "fill": 0}
-areas = {"logic": 0.0, "taps": 0.0, "macros": 0.0}
+# Spare cells count in utilization but stay out of the SLVT share.
+counts = {"logic": 0, "slvt": 0, "spares": 0, "taps": 0, "macros": 0, "fill": 0}
+areas = {"logic": 0.0, "spares": 0.0, "taps": 0.0, "macros": 0.0}
 for inst in block.getInsts():
     master = inst.getMaster()
     name = master.getName()
@@ -58,13 +59,15 @@ for inst in block.getInsts():
     elif master.getType() == "CORE_SPACER" or name.startswith(("FILLER", "DECAP")):
         counts["fill"] += 1
         continue
+    elif inst.getName().startswith("spare_"):
+        kind = "spares"
     else:
         kind = "logic"
         if name.endswith("_SL"):
             counts["slvt"] += 1
     counts[kind] += 1
     areas[kind] += area
-for kind in ("logic", "taps", "macros"):
+for kind in ("logic", "spares", "taps", "macros"):
     print(f"cell mix: {kind:6} {counts[kind]:7d} {areas[kind]:10.1f} um2")
 print(f"cell mix: fill and decap {counts['fill']}, not counted")
 if counts["logic"] == 0 or counts["macros"] == 0:
@@ -81,7 +84,7 @@ if slvt > SLVT_LIMIT_PCT:
 # Check the utilization of the core
 core = block.getCoreArea()
 core_area = core.dx() * core.dy() / dbu / dbu
-used = areas["logic"] + areas["taps"] + areas["macros"]
+used = areas["logic"] + areas["spares"] + areas["taps"] + areas["macros"]
 utilization = 100.0 * used / core_area
 low, high = UTILIZATION_PCT - UTILIZATION_TOLERANCE_PCT, UTILIZATION_PCT + UTILIZATION_TOLERANCE_PCT
 print(f"cell mix: utilization {used:.1f} of {core_area:.1f} um2, {utilization:.2f}% "

@@ -242,7 +242,16 @@ def clock_port(net):
     return clock_cache[name]
 
 
+# Set the spare flops apart
+# They are plain flops with their data tied low and their outputs open, kept off
+# the chains so that a metal-only change can take one without cutting a chain.
 flops = [inst for inst in block.getInsts() if FLOP.match(inst.getMaster().getName())]
+spare_flops = [inst for inst in flops if inst.getName().startswith("spare_")]
+flops = [inst for inst in flops if not inst.getName().startswith("spare_")]
+driving = [inst.getName() for inst in spare_flops if any(t.isOutputSignal() and t.getNet() is not None
+                                                       for t in inst.getITerms())]
+report("scan/spares", not driving, f"{len(spare_flops)} spare flops kept off the chains, "
+       f"{len(driving)} driving a net" + (f": {driving[:3]}" if driving else ""))
 clock_of = {inst.getName(): clock_port(inst.findITerm("CLK").getNet()) for inst in flops}
 
 # Check full scan on core_clk and ring_clk
