@@ -529,6 +529,21 @@ global_connect
 set_dont_touch [get_cells $trunk_cells]
 set_dont_touch [get_nets $trunk_nets]
 
+# Keep repair off other fixed cells
+# Spare flip-flops are placed FIRM before the tree and clocked as plain registers,
+# and repair must neither size nor move them.
+set fixed_cells {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock] &&
+       [lsearch -exact $trunk_cells [$inst getName]] < 0 } {
+    lappend fixed_cells [$inst getName]
+  }
+}
+if { [llength $fixed_cells] } {
+  set_dont_touch [get_cells $fixed_cells]
+}
+puts "cts: [llength $fixed_cells] other fixed cells kept out of repair"
+
 # Order the scan chains by leaf clock net
 source flow/scan_order.tcl
 
