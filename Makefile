@@ -326,6 +326,27 @@ manifest: $(VIEW_FILES) $(OUT)/6_final.gds
 	done >> $(OUT)/views_manifest.tsv
 	@cat $(OUT)/views_manifest.tsv
 
+# Final database of a release, rebuilt from its commit alone in a folder of its own
+# The clone sees no file of this checkout. The database, DEF and netlist must equal
+# the checksums that the release wrote (SUMS), since a metal-only change starts there.
+COMMIT ?=
+SUMS ?=
+BASE = build/base-$(COMMIT)
+.PHONY: base
+base:
+	@test -n "$(COMMIT)" || { echo "base: give COMMIT, the release commit"; exit 1; }
+	rm -rf $(BASE)
+	mkdir -p $(BASE)/build
+	git clone --quiet --no-checkout . $(BASE)/source
+	git -C $(BASE)/source checkout --quiet --detach $(COMMIT)
+	ln -s $(abspath $(BASE)/build) $(BASE)/source/build
+	$(MAKE) -C $(BASE)/source gds
+	cd $(BASE)/build/$(DESIGN) && md5sum 6_final.odb 6_final.def 6_final.v | tee $(abspath $(BASE))/final.md5
+	@if [ -n "$(SUMS)" ]; then \
+	  if diff $(SUMS) $(BASE)/final.md5; then echo "base: $(COMMIT) rebuilt bit for bit"; \
+	  else echo "base: $(COMMIT) differs from $(SUMS)"; exit 1; fi; \
+	fi
+
 # Copy the LEF, the Liberty models and the spare list into views/, where sign-off compares them with a fresh build
 update-views: $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) \
   $(VIEWS)/$(DESIGN)_spares.tsv

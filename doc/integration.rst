@@ -527,6 +527,35 @@ therefore estimates.
    * - Drop with the bump grid shifted
      - OpenROAD's power-grid analysis, not sign-off
 
+Spare cells and metal-only changes
+----------------------------------
+
+The layout holds 103 clusters of spare cells in the base layers, 1,957 cells
+in all, so that a functional fix can be made in metal alone. Each cluster has
+two inverters, a buffer, two NAND2, two NOR2, an AND2, an OR2, an XOR2, an
+XNOR2, an AOI22, an OAI22, a majority gate, a TIEHI and a TIELO, and two
+``DFFHQNx1`` flip-flops. The clusters follow the data flow: 33 in the
+prefilter and survivor FIFO, 12 in the sorter and feeder, 43 along the heap
+levels beside their registers and register files, 13 in the drain and
+egress, one in the ring station and one at the TAP and MBIST controller.
+``views/topk_spares.tsv`` lists every spare cell with its cluster and its
+place, and "Sawfly-TOPK plan", section Spare cells, gives the reasons for the
+mix.
+
+Every spare input is tied low by its cluster's own ``TIELOx1``, and every
+output is open. The flip-flops are already clocked: from ``core_clk``, from
+``ring_clk`` in the ring station's cluster, and from ``tap_tck`` for one of
+the test cluster's two. They sit on the leaf nets of the tree, balanced with
+the registers around them, so a fix connects only D and QN. They are not on
+a scan chain, so a register stage added with one is not scanned.
+
+A metal-only fix starts from the release's final database, which ``make
+base COMMIT=...`` rebuilds bit for bit in a folder of its own. It moves the
+inputs of the chosen spare cells from the tie net to the fix's nets,
+connects their outputs, and routes only the changed nets. The post-route
+stage keeps the wires of every other net, and sign-off's ``frozen`` item
+with the base layers kept then judges the result.
+
 Hand-off views
 --------------
 
@@ -553,6 +582,8 @@ Hand-off views
      - Parasitics of the final layout for each corner. The kit has one set of extraction rules, so the two hold the same values
    * - ``sdc/func.sdc``, ``sdc/shift.sdc``, ``sdc/mbist.sdc``
      - One stand-alone SDC for each mode, with the clocks, case analysis, port budgets and exceptions of that mode, reading no other file
+   * - ``topk_spares.tsv``
+     - Every spare cell with its master, region, cluster, lower-left corner, orientation and clock net, checked against the placed database
 
 Each Liberty model is written in an OpenROAD session of its own, from the
 final layout, its extracted parasitics and the functional SDC with the
