@@ -73,7 +73,7 @@ proc quadrant {inst} {
   return [lindex {{sw se} {nw ne}} $north $east]
 }
 
-foreach kind {registers gates large_gates ingress egress} {
+foreach kind {registers gates large_gates ingress egress heap_registers heap_gates} {
   foreach corner {nw ne sw se} {
     set sinks($corner,$kind) {}
   }
@@ -117,6 +117,18 @@ proc quadrant_of_point {x y} {
   return [lindex {{sw se} {nw ne}} $north $east]
 }
 
+# Keep the heap's stage logic on the east side, beside its register files
+# Its stage paths run between the levels' gates, their free registers and the
+# register files, and a pair that splits at the H-tree root shares only the trunk.
+proc is_heap {name} {
+  return [regexp {^heap\.(stage|flops|entry_gate)} $name]
+}
+
+proc heap_quadrant {x y} {
+  global center_y dbu
+  return [expr {$y / double($dbu) >= $center_y ? "ne" : "se"}]
+}
+
 foreach iterm [$clock_net getITerms] {
   if { ![$iterm isInputSignal] } {
     continue
@@ -134,7 +146,12 @@ foreach iterm [$clock_net getITerms] {
   } else {
     set kind registers
   }
-  lappend sinks([quadrant_of_point {*}$point],$kind) $iterm
+  if { [is_heap $name] } {
+    set kind [expr {$kind eq "registers" ? "heap_registers" : "heap_gates"}]
+    lappend sinks([heap_quadrant {*}$point],$kind) $iterm
+  } else {
+    lappend sinks([quadrant_of_point {*}$point],$kind) $iterm
+  }
 }
 
 # Split a quadrant's small gates into groups of nearby gates, one tap each
@@ -267,40 +284,70 @@ foreach side {w e} sign {-1 1} {
     foreach iterm $sinks($corner,large_gates) {
       lappend taps clock_tap_${corner}_gate_[expr {[llength $taps] / 2}] [list $iterm]
     }
-    if { ![llength $taps] } {
-      continue
-    }
 
-    # Add the quadrant buffers on a ring around the tap point
-    # Run 11 stacked every quadrant and tap buffer of a quadrant at its tap point,
-    # and their current met on two rows there: 2.9% of static drop against 2.4%.
-    set tap_count [expr {[llength $taps] / 2}]
-    set quadrant_count [expr {($tap_count + $tap_fanout - 1) / $tap_fanout}]
-    set quadrant_nets {}
-    set taken {}
-    for {set i 0} {$i < $quadrant_count} {incr i} {
-      set angle [expr {2 * acos(-1) * ($i + 0.5) / $quadrant_count}]
-      set point [spread_point [list [expr {$side_x + $spread / 2 * cos($angle)}] \
-                                    [expr {$tap_y + $spread / 2 * sin($angle)}]] $side_x $tap_y taken]
-      lappend quadrant_nets [add_clock_buffer clock_htree_${corner}_$i {*}$point $middle]
+    # List the heap's taps, its free stage registers first and then its gates by location
+    # A large gate keeps a tap of its own. Large gates 20 to 40 um apart on one tap
+    # get a buffer level ahead of them from the tree builder, which makes them late.
+    set heap_taps {}
+    if { [llength $sinks($corner,heap_registers)] } {
+      lappend heap_taps clock_tap_${corner}_heap_registers $sinks($corner,heap_registers)
     }
-
-    # Add the taps, each moved from the tap point toward its sinks
-    set index 0
-    foreach {name tap_sinks} $taps {
-      set parent [lindex $quadrant_nets [expr {$index % $quadrant_count}]]
-      set point [spread_point [sink_centre $tap_sinks $side_x $tap_y] $side_x $tap_y taken]
-      set tap [add_clock_buffer $name {*}$point $parent]
-      foreach iterm $tap_sinks {
-        $iterm disconnect
-        $iterm connect $tap
+    set small {}
+    set large {}
+    foreach iterm $sinks($corner,heap_gates) {
+      set gate_sinks [llength [[[[$iterm getInst] findITerm GCLK] getNet] getITerms]]
+      if { $gate_sinks > $::env(CLOCK_GATE_TAP_SINKS) } {
+        lappend large $iterm
+      } else {
+        lappend small $iterm
       }
-      lappend tap_nets [$tap getName]
-      incr index
     }
-    puts "cts: quadrant $corner, $tap_count taps on $quadrant_count buffers"
-    foreach {name tap_sinks} $taps {
-      puts "cts: tap $name, [llength $tap_sinks] sinks"
+    set group 0
+    foreach gate_group [concat [split_gates $small $::env(CLOCK_GATE_GROUP)] [split_gates $large 1]] {
+      if { [llength $gate_group] } {
+        lappend heap_taps clock_tap_${corner}_heap_gate_$group $gate_group
+        incr group
+      }
+    }
+
+    # Hang the heap's taps on quadrant buffers of their own, the others on the rest
+    # Run 11 stacked every quadrant and tap buffer of a quadrant at its tap point,
+    # and their current met on two rows there: 2.9% of static drop against 2.4%, so
+    # the quadrant buffers stand on a ring around the tap point.
+    set taken {}
+    foreach {prefix tap_list} [list clock_htree_${corner} $taps clock_htree_${corner}_heap $heap_taps] {
+      set tap_count [expr {[llength $tap_list] / 2}]
+      if { !$tap_count } {
+        continue
+      }
+      set quadrant_count [expr {($tap_count + $tap_fanout - 1) / $tap_fanout}]
+      set quadrant_nets {}
+      for {set i 0} {$i < $quadrant_count} {incr i} {
+        set angle [expr {2 * acos(-1) * ($i + 0.5) / $quadrant_count}]
+        set point [spread_point [list [expr {$side_x + $spread / 2 * cos($angle)}] \
+                                      [expr {$tap_y + $spread / 2 * sin($angle)}]] $side_x $tap_y taken]
+        lappend quadrant_nets [add_clock_buffer ${prefix}_$i {*}$point $middle]
+      }
+
+      # Add the taps, each moved from the tap point toward its sinks
+      # Neighbouring taps of the list share a quadrant buffer.
+      set index 0
+      foreach {name tap_sinks} $tap_list {
+        set parent [lindex $quadrant_nets [expr {$index * $quadrant_count / $tap_count}]]
+        set point [spread_point [sink_centre $tap_sinks $side_x $tap_y] $side_x $tap_y taken]
+        set tap [add_clock_buffer $name {*}$point $parent]
+        foreach iterm $tap_sinks {
+          $iterm disconnect
+          $iterm connect $tap
+          set tap_of([[$iterm getInst] getName]) [$tap getName]
+        }
+        lappend tap_nets [$tap getName]
+        incr index
+      }
+      puts "cts: quadrant $corner, $tap_count taps on $quadrant_count buffers ($prefix)"
+      foreach {name tap_sinks} $tap_list {
+        puts "cts: tap $name, [llength $tap_sinks] sinks"
+      }
     }
   }
 }
@@ -344,10 +391,13 @@ clock_tree_synthesis -clk_nets [join [concat $tap_nets $gated_nets ring_clk tap_
   -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER) \
   -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
-# Hang each SRAM on the register tree of its quadrant
+# Hang each SRAM on the tap of the write gate that it feeds
 # Its two clock pins load 50 fF, about a hundred register clock pins, so each SRAM
-# gets a buffer of its own at its pins, fed from the quadrant's register tap. That
-# is earlier than any leaf, and the balancing below delays it to its own target.
+# gets a buffer of its own at its pins. Level L's register file starts the stage
+# path into level L-1's write registers, so the buffer hangs on the tap of that
+# write gate, and the two share the tree down to it. That is earlier than any
+# leaf, and the balancing below delays it to its own target. A register file
+# without such a gate hangs on its quadrant's register tap.
 set sram_master [$db findMaster $::env(CLOCK_SRAM_BUFFER)]
 foreach iterm $sram_clock_pins {
   set inst [$iterm getInst]
@@ -359,6 +409,12 @@ foreach {name pins} [array get sram_clock] {
   set inst [$block findInst $name]
   lassign [[lindex $pins 0] getAvgXY] found x y
   set parent [$block findNet clock_tap_[quadrant $inst]_registers_net]
+  if { [regexp {^heap\.(?:level|narrow\\\[)([0-9])} $name -> level] } {
+    set gate [format {heap.stage\[%d\].level.write_gate.u_cell} [expr {$level - 1}]]
+    if { [info exists tap_of($gate)] } {
+      set parent [$block findNet $tap_of($gate)]
+    }
+  }
   set buffer [odb::dbInst_create $block $sram_master clock_sram_$sram_buffers]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
@@ -464,7 +520,12 @@ for {set round 1} {$round <= 3} {incr round} {
     set latency [branch_latency $branch_sinks]
     set latest [expr {max($latest, $latency)}]
     set inst [$input getInst]
-    set goal [expr {[string match clock_sram_* [$inst getName]] ? $::env(CLOCK_SRAM_LATENCY) : $target}]
+    set goal $target
+    if { [string match clock_sram_* [$inst getName]] } {
+      set goal $::env(CLOCK_SRAM_LATENCY)
+    } elseif { [regexp {^heap\.(stage\\\[[0-9]+\\\]\.level\.write|flops\\\[[0-9]+\\\]\.pairs\.read)_gate} [$inst getName]] } {
+      set goal $::env(CLOCK_HEAP_CAPTURE_LATENCY)
+    }
     set count [expr {int(($goal - $latency) / $::env(CLOCK_DELAY_STEP) + ($round == 1 ? 0.0 : 0.5))}]
     lassign [$inst getLocation] x y
     for {set i 0} {$i < $count} {incr i} {

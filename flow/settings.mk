@@ -118,6 +118,9 @@ export CLOCK_TARGET_LATENCY := 325
 # Register files about 40 ps ahead of the registers, within the skew that the
 # earliest registers already set (run 18)
 export CLOCK_SRAM_LATENCY := 285
+# The heap's write and read gates capture the stage paths, so they aim one delay
+# buffer later than the other branches.
+export CLOCK_HEAP_CAPTURE_LATENCY := 335
 export CLOCK_DELAY_STEP := 18
 # Register clock pin slew at the slow corner on placement estimates, for 60 ps at TT
 export CLOCK_PIN_SLEW := 55
