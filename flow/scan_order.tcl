@@ -34,13 +34,38 @@ foreach bterm [$block getBTerms] {
     set flop [next_scan_flop [[$flop findITerm QN] getNet]]
   }
   lappend chains [$bterm getName] $chain
+  set box [$bterm getBBox]
+  set port_point([$bterm getName]) [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Tell whether a flop's clock passes a clock gate
+proc gated {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while { $net ne "NULL" } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      return 0
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if { [string match ICG* $master] } {
+      return 1
+    }
+    if { ![string match BUF* $master] } {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
 }
 
 # Order each chain's inner flops leaf by leaf
 # Run 11 added 14,448 hold buffers on scan links, most between flops on different
 # leaf nets or clock gates, whose clocks arrive up to 40 ps apart at the fast
 # corner. Flops of one leaf follow each other here, the leaves are taken nearest
-# first, and each chain keeps its first and last flop and its length.
+# first, and each chain keeps its last flop and its length. Each chain starts on
+# the ungated flop of its own nearest its scan input, which is a port register.
+# Run 23 started test_si[4] on a flop reached through 17 fF of wire, and that was
+# the worst hold path at the fast corner.
 proc flop_point {inst} {
   lassign [$inst getLocation] x y
   return [list $x $y]
@@ -62,6 +87,7 @@ proc nearest {items x y} {
 set links_before 0
 set links_after 0
 set relinked 0
+set heads_moved 0
 foreach {port chain} $chains {
   if { [llength $chain] < 3 } {
     continue
@@ -72,10 +98,36 @@ foreach {port chain} $chains {
     }
   }
 
+  # Pick the first flop
+  lassign $port_point($port) port_x port_y
+  set head [lindex $chain 0]
+  set head_distance ""
+  foreach flop [lrange $chain 0 end-1] {
+    if { [gated $flop] || [string match *first_stage* [$flop getName]] } {
+      continue
+    }
+    lassign [flop_point $flop] x y
+    set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+    if { $head_distance eq "" || $distance < $head_distance } {
+      set head $flop
+      set head_distance $distance
+    }
+  }
+  lassign [flop_point [lindex $chain 0]] x y
+  set old_distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+  if { $head ne [lindex $chain 0] } {
+    set input [$head findITerm SI]
+    $input disconnect
+    $input connect [[[lindex $chain 0] findITerm SI] getNet]
+    incr heads_moved
+  }
+  puts [format "scan order: %s starts on %s, %.1f um from its pin (%.1f um before)" $port [$head getName] \
+    [expr {$head_distance eq "" ? $old_distance / double($dbu) : $head_distance / double($dbu)}] [expr {$old_distance / double($dbu)}]]
+
   # Group the inner flops by leaf net, in chain order
   set leaves {}
   array unset leaf_flops
-  foreach flop [lrange $chain 1 end-1] {
+  foreach flop [lsearch -all -inline -not -exact [lrange $chain 0 end-1] $head] {
     set leaf [[[$flop findITerm CLK] getNet] getName]
     if { ![info exists leaf_flops($leaf)] } {
       lappend leaves $leaf
@@ -84,7 +136,7 @@ foreach {port chain} $chains {
   }
 
   # Take the leaf of the nearest flop next, then its flops nearest first
-  set order [list [lindex $chain 0]]
+  set order [list $head]
   while { [llength $leaves] } {
     lassign [flop_point [lindex $order end]] x y
     set candidates {}
@@ -149,5 +201,5 @@ while { $found } {
     }
   }
 }
-puts [format "scan order: %d chains, %d links on one leaf net before and %d after, %d relinked, %d buffers removed" \
-  [expr {[llength $chains] / 2}] $links_before $links_after $relinked $removed]
+puts [format "scan order: %d chains, %d first flops moved, %d links on one leaf net before and %d after, %d relinked, %d buffers removed" \
+  [expr {[llength $chains] / 2}] $heads_moved $links_before $links_after $relinked $removed]

@@ -101,6 +101,34 @@ for _, output_name, chain in chains:
         back = min(range(len(chain) - 1), key=lambda i: distance(chain[i], donor_x, donor_y))
         source.insert(len(source) - 1, chain.pop(back))
 
+# Start each chain on an ungated flop near its scan input
+# The first flop is a port register of its scan input, and a chain that started
+# at the far end of its stripe reached it through up to 17 fF of wire (run 23). The
+# nearest flop of its clock that could also end a chain is moved to the front,
+# and a chain that gives one up takes back the receiver's flop nearest to it.
+heads = set()
+for input_name, _, chain in chains:
+    box = block.findBTerm(input_name).getBBox()
+    pin_x, pin_y = (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
+    clock = scan_swap.clock_source(chain[-1].findITerm("CLK").getNet(), cache)
+    candidates = [(other, i) for _, _, other in chains
+                  if scan_swap.clock_source(other[-1].findITerm("CLK").getNet(), cache) == clock
+                  for i, inst in enumerate(other[:-1]) if end_candidate(inst) and inst.getName() not in heads]
+    if not candidates:
+        raise RuntimeError(f"scan stitch: no ungated flop can start the chain from {input_name}")
+    source, index = min(candidates, key=lambda pair: distance(pair[0][pair[1]], pin_x, pin_y))
+    before = distance(chain[0], pin_x, pin_y)
+    head = source.pop(index)
+    if source is not chain:
+        head_x, head_y = location(head)
+        back = min(range(len(chain) - 1), key=lambda i: distance(chain[i], head_x, head_y))
+        source.insert(index, chain.pop(back))
+    chain.insert(0, head)
+    heads.add(head.getName())
+    dbu = block.getDbUnitsPerMicron()
+    print(f"scan stitch: {input_name} starts on {head.getName()}, "
+          f"{distance(head, pin_x, pin_y) / dbu:.1f} um from its pin ({before / dbu:.1f} um before)")
+
 # Stitch each chain from its input port through QN to SI, ending on its output port
 tie_net = block.findNet("scan_tie_low")
 if tie_net is not None:
