@@ -165,7 +165,7 @@ endef
 # Clock tree, then timing repair at both corners
 CLOCK_SETTINGS = "=$(REPAIR_CORNERS)" =$(CLOCK_LAYERS) =$(CLOCK_WIRE_LAYER) =$(CLOCK_TRUNK_BUFFER) \
   =$(CLOCK_ROOT_BUFFER) "=$(CLOCK_BUFFERS)" =$(CLOCK_CLUSTER_SIZE) =$(CLOCK_CLUSTER_DIAMETER) \
-  =$(CLOCK_GATE_TAP_SINKS) =$(CLOCK_TAP_FANOUT) =$(CLOCK_SPREAD_RADIUS) =$(CLOCK_SPREAD_GAP) =$(CLOCK_GATE_GROUP) =$(CLOCK_PORT_WINDOW) =$(CLOCK_SRAM_BUFFER) =$(CLOCK_TARGET_LATENCY) =$(CLOCK_SRAM_LATENCY) =$(CLOCK_HEAP_CAPTURE_LATENCY) =$(CLOCK_DELAY_BUFFER) =$(CLOCK_DELAY_STEP) =$(CLOCK_PIN_SLEW) =$(SETUP_MARGIN) =$(HOLD_MARGIN) "=$(FAST_LIBS)"
+  =$(CLOCK_GATE_TAP_SINKS) =$(CLOCK_TAP_FANOUT) =$(CLOCK_SPREAD_RADIUS) =$(CLOCK_SPREAD_GAP) =$(CLOCK_GATE_GROUP) =$(CLOCK_PORT_WINDOW) =$(CLOCK_SRAM_BUFFER) =$(CLOCK_TARGET_LATENCY) =$(CLOCK_SRAM_LATENCY) =$(CLOCK_HEAP_CAPTURE_LATENCY) =$(CLOCK_DELAY_BUFFER) =$(CLOCK_DELAY_STEP) =$(CLOCK_PIN_SLEW) =$(SETUP_MARGIN) =$(HOLD_MARGIN) =$(HOLD_BRANCH_SLACK) =$(HOLD_BUFFER) =$(HOLD_BUFFER_STEP) "=$(FAST_LIBS)"
 
 $(STAMPS)/cts: $(OUT)/3_place.odb FORCE
 	@$(STAMP) $@ $< $(SDC) flow/cts.tcl flow/repair_procs.tcl flow/clock_procs.tcl flow/scan_order.tcl flow/clock_report.tcl flow/area_report.tcl \
@@ -180,7 +180,7 @@ $(OUT)/4_cts.odb: $(STAMPS)/cts
 # Global route, repair and antennas
 $(STAMPS)/grt: $(OUT)/4_cts.odb FORCE
 	@$(STAMP) $@ $< $(SDC) flow/grt.tcl flow/repair_procs.tcl flow/area_report.tcl flow/load.tcl "=$(REPAIR_CORNERS)" \
-	  =$(ROUTING_LAYERS) =$(TRUNK_LAYERS) "=$(LAYER_ADJUSTMENTS)" =$(SLEW_MARGIN) =$(CAP_MARGIN) =$(SETUP_MARGIN) =$(HOLD_MARGIN) "=$(FAST_LIBS)"
+	  =$(ROUTING_LAYERS) =$(TRUNK_LAYERS) "=$(LAYER_ADJUSTMENTS)" =$(SLEW_MARGIN) =$(CAP_MARGIN) =$(SETUP_MARGIN) =$(HOLD_MARGIN) =$(HOLD_BRANCH_SLACK) =$(HOLD_BUFFER) =$(HOLD_BUFFER_STEP) "=$(FAST_LIBS)"
 
 $(OUT)/5_1_grt.odb: $(STAMPS)/grt
 	$(call run_stage,5_1_grt,INPUT_DB=$(OUT)/4_cts.odb OUTPUT_DB=$@ REPORTS=$(REPORTS) CORNERS="$(REPAIR_CORNERS)" $(OPENROAD_ROUTE) flow/grt.tcl)
@@ -197,8 +197,9 @@ $(OUT)/5_2_drt.odb: $(STAMPS)/drt
 
 # Timing repair on the extracted layout, then detailed routing again
 $(STAMPS)/eco: $(OUT)/5_2_drt.odb FORCE
-	@$(STAMP) $@ $< $(SDC) flow/eco.tcl flow/area_report.tcl flow/load.tcl "=$(REPAIR_CORNERS)" \
-	  =$(ROUTING_LAYERS) =$(TRUNK_LAYERS) =$(ECO_SETUP_MARGIN) =$(ECO_HOLD_MARGIN) =$(ECO_SLEW_MARGIN) "=$(FAST_LIBS)"
+	@$(STAMP) $@ $< $(SDC) flow/eco.tcl flow/repair_procs.tcl flow/area_report.tcl flow/load.tcl "=$(REPAIR_CORNERS)" \
+	  =$(ROUTING_LAYERS) =$(TRUNK_LAYERS) =$(ECO_SETUP_MARGIN) =$(ECO_HOLD_MARGIN) =$(ECO_SLEW_MARGIN) \
+	  =$(HOLD_BRANCH_SLACK) =$(HOLD_BUFFER) =$(HOLD_BUFFER_STEP) "=$(FAST_LIBS)"
 
 $(OUT)/5_3_eco.odb: $(STAMPS)/eco
 	$(call run_stage,5_3_eco,INPUT_DB=$(OUT)/5_2_drt.odb OUTPUT_DB=$@ OUTPUT_SPEF=$(OUT)/5_3_eco.spef \

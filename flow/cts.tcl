@@ -618,6 +618,8 @@ report_worst_slack -min -digits 1
 # Repair setup, then hold at the fast corner with a margin
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes 10
 remove_rebuffer_chains
+repair_hold_branches $::env(HOLD_MARGIN) $::env(HOLD_BRANCH_SLACK) $::env(HOLD_BUFFER) $::env(HOLD_BUFFER_STEP) \
+  hold_branch_cts {estimate_parasitics -placement}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40
 
 # Legalize and check

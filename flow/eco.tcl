@@ -1,6 +1,7 @@
 # Post-route timing repair
 
 source flow/load.tcl
+source flow/repair_procs.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(TRUNK_LAYERS)
@@ -56,9 +57,17 @@ set cells_before [llength [$block getInsts]]
 # sizing cost. Every change falls inside the incremental global route.
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+
+# Delay short branches into setup-critical registers first
+# The new nets go untimed for wire until repair_timing estimates them, because
+# estimating parasitics here would drop the extracted ones.
+repair_hold_branches $::env(ECO_HOLD_MARGIN) $::env(HOLD_BRANCH_SLACK) $::env(HOLD_BUFFER) $::env(HOLD_BUFFER_STEP) \
+  hold_branch_eco {}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup swap vt_swap" \
   -repair_tns 100 -max_passes 10
+repair_hold_branches $::env(ECO_HOLD_MARGIN) $::env(HOLD_BRANCH_SLACK) $::env(HOLD_BUFFER) $::env(HOLD_BUFFER_STEP) \
+  hold_branch_eco_after {}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10
 global_connect
 

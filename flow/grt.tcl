@@ -31,6 +31,8 @@ global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes 10
 remove_rebuffer_chains
+repair_hold_branches $::env(HOLD_MARGIN) $::env(HOLD_BRANCH_SLACK) $::env(HOLD_BUFFER) $::env(HOLD_BUFFER_STEP) \
+  hold_branch_grt {estimate_parasitics -global_routing}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
 detailed_placement
 global_connect

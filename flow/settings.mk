@@ -126,6 +126,13 @@ export CLOCK_DELAY_STEP := 18
 export CLOCK_PIN_SLEW := 55
 # Hold inside a block reads a few ps worse in flat timing at the top, hence the margin.
 export HOLD_MARGIN := 5
+# Hold paths into registers with less setup slack than this get their delay on the
+# short branch, in BUFx2 steps of about 10 ps at the fast corner. A hold buffer
+# costs up to 40 ps at the slow corner, so 60 ps covers every register it could
+# bring under the 20 ps setup margin.
+export HOLD_BRANCH_SLACK := 60
+export HOLD_BUFFER := BUFx2_ASAP7_75t_R
+export HOLD_BUFFER_STEP := 10
 
 # Routing
 # Routing stages run on more threads than placement.
