@@ -14,13 +14,10 @@ set block [ord::get_db_block]
 unset_case_analysis [get_ports test_se]
 unset_case_analysis [get_ports test_mode]
 
-# Extract the routed layout and read it at every corner
+# Read the parasitics at every corner
 # Each corner reads the SPEF on its own, so that fast-corner hold is not timed on
 # parasitics annotated for the slow corner.
-define_process_corner -ext_model_index 0 X
-proc extract_and_read {spef} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
+proc read_parasitics {spef} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
@@ -42,13 +39,38 @@ proc report_slack {stage} {
 # The resizer otherwise rebuilds a changed net from its restored global route, a
 # few of which reach only one pin (RSZ-0074). Extracted nets keep their SPEF.
 estimate_parasitics -placement
-extract_and_read $::env(OUTPUT_SPEF)
+
+# Extract the routed layout in a session of its own
+# Extraction reorders each net's wire into paths from the driver that step down
+# through vias, and the detailed router reads the segment after a downward via on
+# the via's upper layer. Wires kept from an extracting session then short all over
+# (2,354,256 violations in the first pass on run 23's layout), so this session
+# only reads the SPEF and keeps the wires as they were routed.
+exec openroad -no_init -threads $::env(THREADS) -exit flow/eco_extract.tcl >@ stdout 2>@ stderr
+read_parasitics $::env(OUTPUT_SPEF)
 report_slack before
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical_before.rpt
 
-# Note every cell's master
+# Note every cell's master and place, and every net's pins
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+proc inst_place {inst} {
+  return [list {*}[$inst getLocation] [$inst getOrient]]
+}
 foreach inst [$block getInsts] {
   set old_master([$inst getName]) [[$inst getMaster] getName]
+  set old_place([$inst getName]) [inst_place $inst]
+}
+foreach net [$block getNets] {
+  set old_pins([$net getName]) [net_pins $net]
 }
 set cells_before [llength [$block getInsts]]
 
@@ -95,36 +117,162 @@ check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 puts [format "eco: %d cells added to %d, %d resized" \
   [expr {[llength [$block getInsts]] - $cells_before}] $cells_before $cells_resized]
+report_slack repaired
 
-# Remove every signal wire and route the block again along the new guides
-# Routing only the changed nets, with the other wires kept, failed twice: on run
-# 10's layout the router's first pass reported over a million shorts, and on run
-# 11's it reported 2,457,406 and stopped on a broken net (runs/r13_closure.rst).
+# Find the nets that the repair changed
+# A net is changed when it is new, when its pins changed, or when one of its cells
+# is new, resized or moved. Nets marked dont_touch are left alone.
+set rerouted {}
 foreach net [$block getNets] {
-  if { [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
+  if { [$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net isDoNotTouch] } {
+    continue
+  }
+  set name [$net getName]
+  set changed [expr {![info exists old_pins($name)] || $old_pins($name) ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    if { $changed } {
+      break
+    }
+    set inst [$iterm getInst]
+    set inst_name [$inst getName]
+    set changed [expr {![info exists old_master($inst_name)]
+      || $old_master($inst_name) ne [[$inst getMaster] getName]
+      || $old_place($inst_name) ne [inst_place $inst]}]
+  }
+  if { $changed } {
+    lappend rerouted $name
+  }
+}
+set rerouted [lsort $rerouted]
+
+# Remove the changed nets' wires and route them, keeping every other wire
+foreach name $rerouted {
+  set net [$block findNet $name]
+  if { [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
   }
 }
-detailed_route -output_drc $reports/eco_drc.rpt -output_maze $reports/eco_maze.log \
-  -drc_report_iter_step 5 -verbose 1
+puts [format "eco: %d nets to route again" [llength $rerouted]]
+
+# Route, and route again without a kept wire that blocks a pin
+# The router can stop with DRT-1231 (a pin without access point) on a net whose
+# wire was kept. That net's wire is removed too, and the routing starts again,
+# at most three times.
+proc route_eco {} {
+  global block rerouted
+  set drc $::env(REPORTS)/eco_drc.rpt
+  set retries 0
+  while 1 {
+    file delete -force $drc
+    set command [list detailed_route -output_drc $drc -output_maze $::env(REPORTS)/eco_maze.log \
+      -drc_report_iter_step 5 -verbose 1]
+    if { ![catch {tee -variable route_log $command} route_error] } {
+      break
+    }
+    if { ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name]
+         || [incr retries] > 3 } {
+      error $route_error
+    }
+    set net [[$block findITerm $pin_name] getNet]
+    puts "eco: [$net getName] is routed again after DRT-1231 on $pin_name"
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend rerouted [$net getName]
+  }
+  if { ![file exists $drc] } {
+    error "eco: the router wrote no violation report"
+  }
+}
+
+# Name the signal nets of the router's remaining violations
+proc violation_nets {} {
+  global block
+  set nets {}
+  set channel [open $::env(REPORTS)/eco_drc.rpt]
+  foreach line [split [read $channel] \n] {
+    if { ![regexp {^\s*srcs:} $line] } {
+      continue
+    }
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if { $net eq "NULL" } {
+        error "eco: violation on unknown net $name"
+      }
+      if { [$net getSigType] ni {POWER GROUND} } {
+        lappend nets $name
+      }
+    }
+  }
+  close $channel
+  return [lsort -unique $nets]
+}
+
+route_eco
+
+# Route the nets of any violation again, their kept neighbours too
+# The router leaves some shorts between a new wire and a kept one unworked (128
+# on run 23's layout, 107 of them on M2). Both wires are removed and routed
+# again, at most three rounds.
+set round 0
+while { [llength [set violating [violation_nets]]] && [incr round] <= 3 } {
+  puts [format "eco: round %d, %d nets in violations routed again" $round [llength $violating]]
+  foreach name $violating {
+    set net [$block findNet $name]
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend rerouted $name
+  }
+  route_eco
+}
+
+# Route the whole block if violations remain
+set whole_block 0
+if { [llength [violation_nets]] } {
+  puts "eco: violations remain after $round rounds, so every signal wire is routed again"
+  set whole_block 1
+  foreach net [$block getNets] {
+    if { [$net getSigType] ni {POWER GROUND} } {
+      lappend rerouted [$net getName]
+      if { [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  route_eco
+}
+set rerouted [lsort -unique $rerouted]
+puts [format "eco: %s routed again" [expr {$whole_block ? "every signal net" : "[llength $rerouted] nets"}]]
+set report [open $reports/eco_rerouted.rpt w]
+puts $report [join $rerouted \n]
+close $report
 
 # Repair antennas with jumpers and route again
 # The kit has no diode cell, so only a layer change can mend a violation.
 if { [check_antennas -report_file $reports/eco_antennas.rpt] } {
   repair_antennas -jumper_only -iterations 3
-  detailed_route -output_drc $reports/eco_drc.rpt -output_maze $reports/eco_maze.log \
-    -drc_report_iter_step 5 -verbose 1
+  route_eco
   check_antennas -report_file $reports/eco_antennas.rpt
 }
 if { ![design_is_routed] } {
   error "eco: the design has unrouted nets"
+}
+set channel [open $reports/eco_drc.rpt]
+set violations [regexp -all -line {^violation type} [read $channel]]
+close $channel
+if { $violations } {
+  error "eco: $violations routing violations remain"
 }
 
 write_db $::env(OUTPUT_DB)
 puts "eco: wrote $::env(OUTPUT_DB)"
 
 # Time the repaired layout on its own extraction
-extract_and_read $::env(OUTPUT_SPEF)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(OUTPUT_SPEF)
+read_parasitics $::env(OUTPUT_SPEF)
 report_slack after
 report_worst_slack -max -digits 1 > $reports/eco_wns.rpt
 report_tns -digits 1 >> $reports/eco_wns.rpt
