@@ -195,7 +195,7 @@ $(OUT)/5_2_drt.odb: $(STAMPS)/drt
 	$(call run_stage,5_2_drt,INPUT_DB=$(OUT)/5_1_grt.odb OUTPUT_DB=$@ REPORTS=$(REPORTS) $(OPENROAD_ROUTE) flow/drt.tcl)
 	$(call stage_image,route,$@)
 
-# Timing repair on the extracted layout, then detailed routing of the changed nets
+# Timing repair on the extracted layout, then detailed routing again
 $(STAMPS)/eco: $(OUT)/5_2_drt.odb FORCE
 	@$(STAMP) $@ $< $(SDC) flow/eco.tcl flow/eco_extract.tcl flow/wire_diff.py flow/repair_procs.tcl flow/area_report.tcl \
 	  flow/load.tcl "=$(REPAIR_CORNERS)" \
@@ -204,6 +204,7 @@ $(STAMPS)/eco: $(OUT)/5_2_drt.odb FORCE
 
 $(OUT)/5_3_eco.odb: $(STAMPS)/eco
 	$(call run_stage,5_3_eco,INPUT_DB=$(OUT)/5_2_drt.odb OUTPUT_DB=$@ OUTPUT_SPEF=$(OUT)/5_3_eco.spef \
+	  REPAIRED_DB=$(OUT)/5_3_eco_repaired.odb \
 	  REPORTS=$(REPORTS) CORNERS="$(REPAIR_CORNERS)" $(OPENROAD_ROUTE) flow/eco.tcl)
 	$(call run_stage,eco_wire_diff,BEFORE_DB=$(OUT)/5_2_drt.odb AFTER_DB=$@ REROUTED=$(REPORTS)/eco_rerouted.rpt \
 	  $(OPENROAD_PYTHON) flow/wire_diff.py)

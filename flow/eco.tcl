@@ -122,7 +122,7 @@ report_slack repaired
 # Find the nets that the repair changed
 # A net is changed when it is new, when its pins changed, or when one of its cells
 # is new, resized or moved. Nets marked dont_touch are left alone.
-set rerouted {}
+set changed_nets {}
 foreach net [$block getNets] {
   if { [$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net isDoNotTouch] } {
     continue
@@ -140,113 +140,42 @@ foreach net [$block getNets] {
       || $old_place($inst_name) ne [inst_place $inst]}]
   }
   if { $changed } {
-    lappend rerouted $name
+    lappend changed_nets $name
+  }
+}
+set changed_nets [lsort $changed_nets]
+
+set report [open $reports/eco_changed.rpt w]
+puts $report [join $changed_nets \n]
+close $report
+puts [format "eco: %d nets changed by the repair" [llength $changed_nets]]
+
+# Write the repaired layout ahead of routing
+write_db $::env(REPAIRED_DB)
+
+# Remove every signal wire and route the block again along the new guides
+# Routing only the changed nets, with every other wire kept, left 109 shorts and
+# end-of-line faults between new and kept wires, most on M2, that the router never
+# worked on, and the same count again after the wires of both nets of each fault
+# were removed and routed twice more (run 24). The whole block is therefore routed.
+set rerouted {}
+foreach net [$block getNets] {
+  if { [$net getSigType] ni {POWER GROUND} } {
+    lappend rerouted [$net getName]
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
 }
 set rerouted [lsort $rerouted]
-
-# Remove the changed nets' wires and route them, keeping every other wire
-foreach name $rerouted {
-  set net [$block findNet $name]
-  if { [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts [format "eco: %d nets to route again" [llength $rerouted]]
-
-# Route, and route again without a kept wire that blocks a pin
-# The router can stop with DRT-1231 (a pin without access point) on a net whose
-# wire was kept. That net's wire is removed too, and the routing starts again,
-# at most three times.
-proc route_eco {} {
-  global block rerouted
-  set drc $::env(REPORTS)/eco_drc.rpt
-  set retries 0
-  while 1 {
-    file delete -force $drc
-    set command [list detailed_route -output_drc $drc -output_maze $::env(REPORTS)/eco_maze.log \
-      -drc_report_iter_step 5 -verbose 1]
-    if { ![catch {tee -variable route_log $command} route_error] } {
-      break
-    }
-    if { ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name]
-         || [incr retries] > 3 } {
-      error $route_error
-    }
-    set net [[$block findITerm $pin_name] getNet]
-    puts "eco: [$net getName] is routed again after DRT-1231 on $pin_name"
-    if { [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-    lappend rerouted [$net getName]
-  }
-  if { ![file exists $drc] } {
-    error "eco: the router wrote no violation report"
-  }
-}
-
-# Name the signal nets of the router's remaining violations
-proc violation_nets {} {
-  global block
-  set nets {}
-  set channel [open $::env(REPORTS)/eco_drc.rpt]
-  foreach line [split [read $channel] \n] {
-    if { ![regexp {^\s*srcs:} $line] } {
-      continue
-    }
-    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
-      set net [$block findNet $name]
-      if { $net eq "NULL" } {
-        error "eco: violation on unknown net $name"
-      }
-      if { [$net getSigType] ni {POWER GROUND} } {
-        lappend nets $name
-      }
-    }
-  }
-  close $channel
-  return [lsort -unique $nets]
-}
-
-route_eco
-
-# Route the nets of any violation again, their kept neighbours too
-# The router leaves some shorts between a new wire and a kept one unworked (128
-# on run 23's layout, 107 of them on M2). Both wires are removed and routed
-# again, at most three rounds.
-set round 0
-while { [llength [set violating [violation_nets]]] && [incr round] <= 3 } {
-  puts [format "eco: round %d, %d nets in violations routed again" $round [llength $violating]]
-  foreach name $violating {
-    set net [$block findNet $name]
-    if { [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-    lappend rerouted $name
-  }
-  route_eco
-}
-
-# Route the whole block if violations remain
-set whole_block 0
-if { [llength [violation_nets]] } {
-  puts "eco: violations remain after $round rounds, so every signal wire is routed again"
-  set whole_block 1
-  foreach net [$block getNets] {
-    if { [$net getSigType] ni {POWER GROUND} } {
-      lappend rerouted [$net getName]
-      if { [$net getWire] ne "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-  route_eco
-}
-set rerouted [lsort -unique $rerouted]
-puts [format "eco: %s routed again" [expr {$whole_block ? "every signal net" : "[llength $rerouted] nets"}]]
 set report [open $reports/eco_rerouted.rpt w]
 puts $report [join $rerouted \n]
 close $report
+proc route_eco {} {
+  detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -output_maze $::env(REPORTS)/eco_maze.log \
+    -drc_report_iter_step 5 -verbose 1
+}
+route_eco
 
 # Repair antennas with jumpers and route again
 # The kit has no diode cell, so only a layer change can mend a violation.

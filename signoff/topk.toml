@@ -150,6 +150,11 @@ built = "build/topk/views/topk_slow.lib"
 committed = "views/topk_fast.lib"
 built = "build/topk/views/topk_fast.lib"
 
+# Spare cells with their places, checked against the placed database by make views
+[[rebuilt]]
+committed = "views/topk_spares.tsv"
+built = "build/topk/views/topk_spares.tsv"
+
 # Faults in the project's own checks and in the testbench
 # Each build damages the copy's files through relative paths, and each command
 # is the make target that make signoff runs.
