@@ -584,10 +584,15 @@ Scan is inserted by the flow. After synthesis each ``DFFHQNx1_ASAP7_75t_L``
 on ``core_clk`` or ``ring_clk`` becomes an ``SDFHx1_ASAP7_75t_L``, and after
 global placement the flops are stitched by location into 16 chains on
 ``core_clk`` (``test_si[15:0]``, ``test_so[15:0]``) and one on ``ring_clk``
-(``test_si[16]``, ``test_so[16]``). No chain mixes clocks. Once the clock
-tree is built, each chain is ordered again leaf by leaf, so that flops on one
-leaf buffer follow each other, with the chain's first and last flop and its
-length kept. A QN to SI link has no logic, so a link between two leaves with
+(``test_si[16]``, ``test_so[16]``). No chain mixes clocks. Each chain starts
+on the ungated flop nearest its scan input, taken from any chain of its clock
+in exchange for the receiving chain's flop nearest the donor, so that the
+lengths stay equal and a scan input does not cross the die to its first flop
+(run 23's worst hold at FF was ``test_si[4]`` through 17 fF of wire). Once
+the clock tree is built, each chain is ordered again leaf by leaf, so that
+flops on one leaf buffer follow each other, with the chain's last flop and
+its length kept and the chain started on its own ungated flop nearest the
+scan input. A QN to SI link has no logic, so a link between two leaves with
 20 to 40 ps between their derated clocks needs hold buffers, and most links
 then sit on one leaf (12,749 of 15,424 in run 13). With the
 flip-flop count of run 01, a core chain holds about 960. The clock gates are
@@ -780,7 +785,7 @@ floorplan and scan check counts the spare flip-flops apart.
 In a metal-only change, the fix's gate inputs are taken off the tie net and
 connected to the fix's nets, its output is connected, and only the changed
 nets are routed. The post-route stage keeps the wires of every unchanged net
-(see "Post-route stage" under "Timing budgets").
+(see "Post-route stage" under "Clock tree").
 
 Macros and channels
 ~~~~~~~~~~~~~~~~~~~
@@ -985,14 +990,28 @@ SLVT, placed by the flow and fixed, and the trunk and H-tree nets are routed on 
 width and double spacing. Because the ingress and egress slices have taps of
 their own, their port registers land near the mean arrival (R11).
 
+The heap's stage logic has taps of its own. Its clock gates and the free
+registers of its stages (``heap.stage``, ``heap.flops`` and the entry gate)
+are sorted to the east quadrants by height alone and hang on quadrant buffers
+of their own, with the free stage registers on one tap and neighbouring gates
+on neighbouring taps. A heap stage path runs between the gates, registers and
+register files of neighbouring levels. In run 23 its worst paths split their
+launch and capture clocks at the H-tree root or a side buffer, so OCV on
+about 185 ps of unshared tree cost about 46 ps, and common-path pessimism
+removal gave back only 13 to 18 ps, where the nominal skew between the two
+registers was a few ps. With the shared branch it gives back 20 to 27 ps.
+
 The tree builder grows the leaves below every tap net and every gated net,
 with SLVT ``BUFx4f``, ``BUFx8`` and ``BUFx12f`` in clusters of up to 20 sinks
 within 40 um. Listing the gated nets gives each clock gate a tree of its own.
 The register-file clock pins (``rclk`` and ``wclk`` of all ten macros) are
 held off the clock while the tree is built, because the builder would
 otherwise give them a macro tree of their own, clocked well before the
-registers. Each macro then gets a ``BUFx8`` of its own at its clock pins, fed
-from its quadrant's register tap, so that it starts earlier than any leaf. A leaf driver whose register
+registers. Each macro then gets a ``BUFx8`` of its own at its clock pins, so
+that it starts earlier than any leaf. Level L's register file starts the
+stage path into level L - 1's write registers, so its buffer hangs on the tap
+of that write gate, and the two share the tree down to it. A register file
+without such a gate hangs on its quadrant's register tap. A leaf driver whose register
 clock pins see more than 55 ps of slew at the slow corner on placement
 estimates is upsized, which keeps every clock pin under the 60 ps allowed at
 TT.
@@ -1001,7 +1020,8 @@ The builder balances each listed net alone, so branches with few sinks arrive
 early. The flow delays each early branch, a tap net, a gated net or a
 register file's buffer, by a chain of SLVT ``BUFx2`` (about 18 ps each)
 ahead of its tap buffer, clock gate or macro buffer, toward a target of 325
-ps, in up to three rounds. The register files aim at 285 ps instead. Their
+ps, in up to three rounds. The register files aim at 285 ps instead, and the
+heap's write and read gates, which capture the stage paths, at 335 ps. Their
 clock-to-output (240 ps at SS with the derate) starts every heap stage path,
 while every path into a register file is short or starts at another register
 file, so clocking them ahead of the registers gives the stage paths the
@@ -1017,7 +1037,34 @@ routed layout with its extracted parasitics. The post-route stage only sizes
 and swaps cells for setup, toward 15 ps, so placement, the tree and global
 routing keep 20 ps of setup margin for it. There the hold margin is 10 ps:
 6 ps for flat timing at the chip top, where hold inside a block reads 4 to
-6 ps worse than alone, and 4 ps for routing the block again after the repair.
+6 ps worse than alone, and 4 ps for routing the changed nets after the repair.
+
+Each hold repair first mends registers whose setup slack is under 60 ps on
+their short branch. ``repair_timing -hold`` puts its buffer at the first
+point of the hold path where it finds room, often the register's own D pin,
+where it also delays the long path (run 23's worst setup path ended in a
+38.5 ps hold buffer at ``heap.flops[2].pairs.read_data[38]``). The flow
+follows the hold path back through the worst-hold input of each cell to the
+first input whose own setup slack can take the delay, and puts up to three
+``BUFx2`` there, before the tool mends the rest.
+
+Post-route stage
+~~~~~~~~~~~~~~~~
+
+The post-route stage repairs the routed layout and then routes only the nets
+that the repair changed: new nets, nets whose pins changed and the nets of
+new, resized or moved cells. Every other net keeps its wire, so the stage
+changes only what a repair needs, as a metal-only fix must. The extraction
+that times the layout runs in a session of its own. Extraction rewrites each
+routed wire into one path per net, which the detailed router then misreads,
+and with wires kept from an extracting session the router's first pass
+reported 2,354,256 violations on run 23's layout. The router leaves some
+shorts between a new wire and a kept one unworked, so the nets of every
+remaining violation are routed again, in up to three rounds, and a DRT-1231
+stop on a kept wire reroutes that net. If violations still remain, the stage
+routes the whole block. ``flow/wire_diff.py`` then compares every net's wire
+with the routed database and fails on any net that changed without being
+routed again.
 
 Placement repair fixes slew and capacitance with margins of 20% and 10% but
 sets no fanout bound. A bound of 32 split every wide select into chains of
