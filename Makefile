@@ -195,17 +195,28 @@ $(OUT)/5_2_drt.odb: $(STAMPS)/drt
 	$(call run_stage,5_2_drt,INPUT_DB=$(OUT)/5_1_grt.odb OUTPUT_DB=$@ REPORTS=$(REPORTS) $(OPENROAD_ROUTE) flow/drt.tcl)
 	$(call stage_image,route,$@)
 
-# Timing repair on the extracted layout, then detailed routing again
+# Timing repair on the extracted layout, then routing of the changed nets
+# The routing starts again in a fresh session when the router stops on a pin
+# that a kept wire blocks (code 3), and routes the whole block if the changed
+# nets alone leave routing faults (code 4).
 $(STAMPS)/eco: $(OUT)/5_2_drt.odb FORCE
-	@$(STAMP) $@ $< $(SDC) flow/eco.tcl flow/eco_extract.tcl flow/wire_diff.py flow/repair_procs.tcl flow/area_report.tcl \
-	  flow/load.tcl "=$(REPAIR_CORNERS)" \
+	@$(STAMP) $@ $< $(SDC) flow/eco.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/eco_time.tcl flow/wire_diff.py \
+	  flow/repair_procs.tcl flow/area_report.tcl flow/load.tcl "=$(REPAIR_CORNERS)" \
 	  =$(ROUTING_LAYERS) =$(TRUNK_LAYERS) =$(ECO_SETUP_MARGIN) =$(ECO_HOLD_MARGIN) =$(ECO_SLEW_MARGIN) \
 	  =$(HOLD_BRANCH_SLACK) =$(HOLD_BUFFER) =$(HOLD_BUFFER_STEP) "=$(FAST_LIBS)"
 
 $(OUT)/5_3_eco.odb: $(STAMPS)/eco
-	$(call run_stage,5_3_eco,INPUT_DB=$(OUT)/5_2_drt.odb OUTPUT_DB=$@ OUTPUT_SPEF=$(OUT)/5_3_eco.spef \
-	  REPAIRED_DB=$(OUT)/5_3_eco_repaired.odb \
-	  REPORTS=$(REPORTS) CORNERS="$(REPAIR_CORNERS)" $(OPENROAD_ROUTE) flow/eco.tcl)
+	$(call run_stage,5_3_eco,INPUT_DB=$(OUT)/5_2_drt.odb OUTPUT_DB=$(OUT)/5_3_eco_repaired.odb \
+	  ROUTED_SPEF=$(OUT)/5_2_drt.spef REPORTS=$(REPORTS) CORNERS="$(REPAIR_CORNERS)" $(OPENROAD_ROUTE) flow/eco.tcl)
+	@rm -f $(REPORTS)/eco_blocked.rpt
+	$(call run_stage,5_3_eco_route,route_all=0; for try in 1 2 3 4 5; do \
+	  INPUT_DB=$(OUT)/5_3_eco_repaired.odb OUTPUT_DB=$@ REPORTS=$(REPORTS) ROUTE_ALL=$$route_all \
+	  $(OPENROAD_ROUTE) flow/eco_route.tcl; status=$$?; \
+	  if [ $$status -eq 0 ]; then break; fi; \
+	  if [ $$status -eq 4 ] && [ $$route_all -eq 0 ]; then route_all=1; elif [ $$status -ne 3 ]; then break; fi; \
+	  done; exit $$status)
+	$(call run_stage,5_3_eco_time,INPUT_DB=$@ OUTPUT_SPEF=$(OUT)/5_3_eco.spef REPORTS=$(REPORTS) \
+	  CORNERS="$(REPAIR_CORNERS)" $(OPENROAD_ROUTE) flow/eco_time.tcl)
 	$(call run_stage,eco_wire_diff,BEFORE_DB=$(OUT)/5_2_drt.odb AFTER_DB=$@ REROUTED=$(REPORTS)/eco_rerouted.rpt \
 	  $(OPENROAD_PYTHON) flow/wire_diff.py)
 

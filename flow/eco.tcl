@@ -46,8 +46,9 @@ estimate_parasitics -placement
 # the via's upper layer. Wires kept from an extracting session then short all over
 # (2,354,256 violations in the first pass on run 23's layout), so this session
 # only reads the SPEF and keeps the wires as they were routed.
-exec openroad -no_init -threads $::env(THREADS) -exit flow/eco_extract.tcl >@ stdout 2>@ stderr
-read_parasitics $::env(OUTPUT_SPEF)
+exec env OUTPUT_SPEF=$::env(ROUTED_SPEF) openroad -no_init -threads $::env(THREADS) -exit flow/eco_extract.tcl \
+  >@ stdout 2>@ stderr
+read_parasitics $::env(ROUTED_SPEF)
 report_slack before
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical_before.rpt
 
@@ -150,68 +151,11 @@ puts $report [join $changed_nets \n]
 close $report
 puts [format "eco: %d nets changed by the repair" [llength $changed_nets]]
 
-# Write the repaired layout ahead of routing
-write_db $::env(REPAIRED_DB)
-
-# Remove every signal wire and route the block again along the new guides
-# Routing only the changed nets, with every other wire kept, left 109 shorts and
-# end-of-line faults between new and kept wires, most on M2, that the router never
-# worked on, and the same count again after the wires of both nets of each fault
-# were removed and routed twice more (run 24). The whole block is therefore routed.
-set rerouted {}
-foreach net [$block getNets] {
-  if { [$net getSigType] ni {POWER GROUND} } {
-    lappend rerouted [$net getName]
-    if { [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-set rerouted [lsort $rerouted]
-set report [open $reports/eco_rerouted.rpt w]
-puts $report [join $rerouted \n]
-close $report
-proc route_eco {} {
-  detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -output_maze $::env(REPORTS)/eco_maze.log \
-    -drc_report_iter_step 5 -verbose 1
-}
-route_eco
-
-# Repair antennas with jumpers and route again
-# The kit has no diode cell, so only a layer change can mend a violation.
-if { [check_antennas -report_file $reports/eco_antennas.rpt] } {
-  repair_antennas -jumper_only -iterations 3
-  route_eco
-  check_antennas -report_file $reports/eco_antennas.rpt
-}
-if { ![design_is_routed] } {
-  error "eco: the design has unrouted nets"
-}
-set channel [open $reports/eco_drc.rpt]
-set violations [regexp -all -line {^violation type} [read $channel]]
-close $channel
-if { $violations } {
-  error "eco: $violations routing violations remain"
-}
-
+# Write the repaired layout for routing
+# The routing runs in a session of its own, which starts again from this database
+# when the router stops on a pin without access (see flow/eco_route.tcl).
 write_db $::env(OUTPUT_DB)
 puts "eco: wrote $::env(OUTPUT_DB)"
-
-# Time the repaired layout on its own extraction
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(OUTPUT_SPEF)
-read_parasitics $::env(OUTPUT_SPEF)
-report_slack after
-report_worst_slack -max -digits 1 > $reports/eco_wns.rpt
-report_tns -digits 1 >> $reports/eco_wns.rpt
-report_worst_slack -min -digits 1 >> $reports/eco_wns.rpt
-report_tns -min -digits 1 >> $reports/eco_wns.rpt
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
-  -fields {slew cap input_pins fanout} -digits 1 > $reports/eco_paths.rpt
-report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
-  -fields {slew cap input_pins fanout} -digits 1 > $reports/eco_hold_paths.rpt
-report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical.rpt
 
 # Report size and utilization
 set stage eco
