@@ -243,7 +243,9 @@ $(OUT)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt | $(OUT)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(TECH_LEF) $(CELL_LEFS) --reference-dir $(OUT)
 
-$(OUT)/6_final.gds: $(OUT)/6_final.def $(OUT)/klayout.lyt
+# The GDS depends on the database, which the final stage writes with the DEF, since
+# make does not see a new date on the DEF's own rule, which has no recipe.
+$(OUT)/6_final.gds: $(OUT)/6_final.odb $(OUT)/6_final.def $(OUT)/klayout.lyt
 	$(call run_stage,6_gds,GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN) \
 	  -rd in_def=$(OUT)/6_final.def -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$@ \
 	  -rd tech_file=$(OUT)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)

@@ -9,8 +9,10 @@ block = db.getChip().getBlock()
 
 # Swap every cell that has an SLVT twin until 40% of the logic cells are SLVT
 masters = {master.getName(): master for library in db.getLibs() for master in library.getMasters()}
+# Spare cells are do-not-touch and stay out of the share, as the cell mix check counts it
 cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()
-         and inst.getMaster().getType() not in ("CORE_WELLTAP", "CORE_SPACER")]
+         and inst.getMaster().getType() not in ("CORE_WELLTAP", "CORE_SPACER")
+         and not inst.getName().startswith("spare_")]
 target = int(0.40 * len(cells))
 slvt = sum(1 for inst in cells if inst.getMaster().getName().endswith("_SL"))
 swapped = 0
