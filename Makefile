@@ -218,7 +218,7 @@ $(OUT)/5_3_eco.odb: $(STAMPS)/eco
 	$(call run_stage,5_3_eco_time,INPUT_DB=$@ OUTPUT_SPEF=$(OUT)/5_3_eco.spef REPORTS=$(REPORTS) \
 	  CORNERS="$(REPAIR_CORNERS)" $(OPENROAD_ROUTE) flow/eco_time.tcl)
 	$(call run_stage,eco_wire_diff,BEFORE_DB=$(OUT)/5_2_drt.odb AFTER_DB=$@ REROUTED=$(REPORTS)/eco_rerouted.rpt \
-	  $(OPENROAD_PYTHON) flow/wire_diff.py)
+	  NEIGHBOURS=$(REPORTS)/eco_neighbours.rpt $(OPENROAD_PYTHON) flow/wire_diff.py)
 
 # Filler cells
 $(STAMPS)/fill: $(OUT)/5_3_eco.odb FORCE

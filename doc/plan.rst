@@ -1053,18 +1053,28 @@ Post-route stage
 
 The post-route stage repairs the routed layout and then routes only the nets
 that the repair changed: new nets, nets whose pins changed and the nets of
-new, resized or moved cells. Every other net keeps its wire, so the stage
-changes only what a repair needs, as a metal-only fix must. The extraction
-that times the layout runs in a session of its own. Extraction rewrites each
-routed wire into one path per net, which the detailed router then misreads,
-and with wires kept from an extracting session the router's first pass
-reported 2,354,256 violations on run 23's layout. The router leaves some
-shorts between a new wire and a kept one unworked, so the nets of every
-remaining violation are routed again, in up to three rounds, and a DRT-1231
-stop on a kept wire reroutes that net. If violations still remain, the stage
-routes the whole block. ``flow/wire_diff.py`` then compares every net's wire
-with the routed database and fails on any net that changed without being
-routed again.
+new, resized or moved cells. The other nets keep their wires, but for a few
+neighbours that the router's repair takes up, so the stage changes little
+more than a repair needs, as a metal-only fix must, and the timing of the
+kept wires holds. In run 24 the stage's timer read +15.5 ps of setup at
+SS after the repair, +15.4 ps with the changed nets routed alone, and +8.9
+ps with the whole block routed again.
+
+The stage runs in three sessions. The first extracts the routed layout,
+repairs it and writes the repaired database with the list of changed nets.
+Extraction runs in a session of its own, because it rewrites each routed wire
+into one path per net, which the detailed router then misreads: with wires
+kept from an extracting session the router's first pass reported 2,354,256
+violations on run 23's layout. The second session removes the wires of the
+changed nets and routes them. When the router stops on a pin that a kept
+wire blocks (``DRT-1231``), that net joins the list and make starts the
+routing again in a fresh session, because a second ``detailed_route`` in the
+session that stopped left faults that its repair iterations never took up.
+If faults remain, make routes the whole block instead. The third session
+extracts and times the result, and ``flow/wire_diff.py`` then compares every
+net's wire with the routed database. The router's repair also takes up some
+neighbours of the routed nets, and the script lists them apart (83 in run
+24b, against 2,531 nets routed and 71,564 kept).
 
 Placement repair fixes slew and capacitance with margins of 20% and 10% but
 sets no fanout bound. A bound of 32 split every wide select into chains of

@@ -32,6 +32,7 @@ if { $::env(ROUTE_ALL) } {
 set rerouted [lsort -unique $rerouted]
 
 # Remove their wires, keeping every other wire
+# The router's repair may still take up a few neighbours of these nets.
 foreach name $rerouted {
   set net [$block findNet $name]
   if { $net eq "NULL" } {
