@@ -26,22 +26,22 @@ only.
    :header-rows: 1
 
    * - Figure
-     - Run 23
+     - Run 26
      - Source
    * - Die width
-     - 196.020 um
+     - 197.640 um
      - LEF abstract
    * - Die height
-     - 130.680 um
+     - 131.760 um
      - LEF abstract
    * - Die area
-     - 25,615.9 um2
+     - 26,041.0 um2
      - Sign-off
    * - Core, inside a margin of 2.16 um
-     - 191.700 x 126.360 um
+     - 193.320 x 127.440 um
      - Sign-off
-   * - Utilization of the core
-     - 53.9%
+   * - Utilization of the core, spare cells included
+     - 53.8%
      - Cell mix check
 
 Pins
@@ -56,15 +56,15 @@ Coordinates are from the block's lower-left corner.
    * - Edge
      - Ports
      - Layer
-     - Span in run 23's LEF abstract
+     - Span in run 26's LEF abstract
    * - West
      - ``s_axis_*`` (579 pins, about 0.22 um apart), lane 0 at the south, handshake pins between lanes 3 and 4
      - M4
-     - y = 2.99 to 127.69 um
+     - y = 2.99 to 128.75 um
    * - East
      - ``m_axis_*`` (579 pins), in the same order as the ingress
      - M4
-     - y = 2.99 to 127.69 um
+     - y = 2.99 to 128.75 um
    * - South, west of the register files
      - ``ring_clk``, ``ring_rst_n``, ``ring_id``, ``ring_i_*``, ``ring_o_*``
      - M5
@@ -76,15 +76,15 @@ Coordinates are from the block's lower-left corner.
    * - North, east corner
      - ``core_clk``
      - M7
-     - x = 193.04 um
+     - x = 194.64 um
    * - North, east corner
      - ``core_rst_n``
      - M5
-     - x = 192.01 um
+     - x = 193.64 um
    * - Under the bump pads
      - ``VDD`` (33 pieces) and ``VSS`` (16 pieces) of the 2.0 um straps, one for each whole strap that a pad covers, VDD straps centred at x = 6 + 6k um and VSS straps at x = 9 + 6k um
      - M9
-     - 16 um long, centred on the bumps under Bump grid, with the north row ending at y = 128.529 um
+     - 16 um long, centred on the bumps under Bump grid, with the north row ending at y = 129.609 um
 
 Layers
 ~~~~~~
@@ -117,9 +117,9 @@ Bump grid
 
 The block's grid was designed for 16 um bumps on a 50 um pitch for each rail,
 at the offsets below. Place each engine so that a chip VDD bump lies 25 um
-east and 22.5 um north of its lower-left corner. The rows sit 2.5 um below
-the half pitch because the die is 130.68 um tall, so that the third VDD row
-still falls on it. With the chip's VSS bumps 25 um east and north of its VDD
+east and 23.5 um north of its lower-left corner. The rows sit 1.5 um below
+the half pitch because the die is 131.76 um tall, so that the third VDD row
+still falls on it. Release 1.1, 130.68 um tall, had them at 22.5 um. With the chip's VSS bumps 25 um east and north of its VDD
 bumps, every bump then falls as in the table. Each pad covers three whole M9
 straps of its own net (two at the VDD pads at x = 75 um and the VSS pads at
 x = 150 um), and sign-off feeds the grid where a pad covers a strap. These
@@ -132,15 +132,15 @@ strap pieces are the ``VDD`` and ``VSS`` pins of the LEF abstract.
      - Bump centres from the lower-left corner (um)
      - Bumps on the block
    * - VDD
-     - (25 + 50i, 22.5 + 50j), at x = 25, 75, 125, 175 and y = 22.5, 72.5, 122.5
+     - (25 + 50i, 23.5 + 50j), at x = 25, 75, 125, 175 and y = 23.5, 73.5, 123.5
      - 12
    * - VSS
-     - (50 + 50i, 47.5 + 50j), at x = 50, 100, 150 and y = 47.5, 97.5
+     - (50 + 50i, 48.5 + 50j), at x = 50, 100, 150 and y = 48.5, 98.5
      - 6
 
 Because every engine must keep this offset to a grid of 50 um, the closest
 step between engines is 200 um east to west and 150 um north to south, which
-leaves 3.98 um and 19.32 um between neighbouring outlines.
+leaves 2.36 um and 18.24 um between neighbouring outlines.
 
 Off this alignment the drop changes. Only a shift of half a pitch (25 um in x
 and y) has been analysed, as an estimate with OpenROAD's power-grid

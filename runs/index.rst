@@ -230,9 +230,19 @@ fast corner. A dash means the stage did not produce the figure.
      - 0
      - 11,293.0
      - 73,003
+   * - 24 (spare cells, heap clock branches; 24a: changed nets routed alone)
+     - 4
+     - views (24a: post-route stage stopped with 109 violations)
+     - +8.9
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 11,278.5 and 222.3 of spares
+     - 72,890 and 1,957 spares
 
 Each run has a record beside this table, named after its number
-(``r01_batch.rst`` to ``r23_release.rst``); runs 16 and 17 share
+(``r01_batch.rst`` to ``r24_spares_tree.rst``); runs 16 and 17 share
 ``r16_setup_margin.rst``, and runs 18 to 21 share ``r18_stage_paths.rst``.
 Runs 05, 06 and 12 made no layout, so they have no row, and run 19 was
 stopped after placement (+20.5 ps), where runs 20 and 21 took over its placed
