@@ -361,7 +361,7 @@ base:
 	$(MAKE) -C $(BASE)/source gds
 	cd $(BASE)/build/$(DESIGN) && md5sum 6_final.odb 6_final.def 6_final.v | tee $(abspath $(BASE))/final.md5
 	@if [ -n "$(SUMS)" ]; then \
-	  if diff $(SUMS) $(BASE)/final.md5; then echo "base: $(COMMIT) rebuilt bit for bit"; \
+	  if grep -v '^#' $(SUMS) | diff - $(BASE)/final.md5; then echo "base: $(COMMIT) rebuilt bit for bit"; \
 	  else echo "base: $(COMMIT) differs from $(SUMS)"; exit 1; fi; \
 	fi
 

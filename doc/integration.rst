@@ -9,10 +9,10 @@ its LEF abstract, feed it from the chip's bump grid and time it from its
 Liberty views. What is seen at the ports and registers is specified in
 "Sawfly-TOPK interface".
 
-The figures in this guide come from run 23 ("Run 23: release 1.1 build"),
-``make signoff`` from a clean checkout of release 1.1, commit ``2ab0311``.
-Each table names its source. Run 23 passed every sign-off item and every
-check of the project's own, and the items that remain open are listed under
+The figures in this guide come from run 26 ("Run 26: release 1.2 build"),
+``make signoff`` from a clean checkout of release 1.2, commit ``2d0a34a``.
+Each table names its source. Run 26 passed every sign-off item and every
+check of the project's own, and the item that remains open is listed under
 Status.
 
 Outline
@@ -144,10 +144,10 @@ leaves 2.36 um and 18.24 um between neighbouring outlines.
 
 Off this alignment the drop changes. Only a shift of half a pitch (25 um in x
 and y) has been analysed, as an estimate with OpenROAD's power-grid
-analysis. With that shift the VSS bumps lie only at y = 72.5 and 122.5 um,
+analysis. With that shift the VSS bumps lie only at y = 73.5 and 123.5 um,
 so nothing feeds VSS near the south band of register files.
 
-.. list-table:: Worst static drop at the virus power, run 22
+.. list-table:: Worst static drop at the virus power, run 26
    :header-rows: 1
 
    * - Rail
@@ -156,20 +156,20 @@ so nothing feeds VSS near the south band of register files.
      - Shifted 25 um, estimate
      - Worst point
    * - VDD
-     - 1.74% (12.2 mV)
-     - 1.55% (10.86 mV)
-     - 1.86% (13.03 mV)
-     - ``heap.narrow[5].macro[1].regfile.macro`` at (98.026, 103.44) um when aligned, ``clock_sram_5`` at (142.668, 127.17) um when shifted
+     - 1.82% (12.7 mV)
+     - 1.64% (11.47 mV)
+     - 1.99% (13.95 mV)
+     - ``heap.narrow[5].macro[1].regfile.macro`` at (98.026, 104.544) um when aligned, ``clock_sram_1`` at (155.574, 33.75) um when shifted
    * - VSS
-     - 1.73% (12.1 mV)
-     - 1.59% (11.13 mV)
-     - 3.09% (21.60 mV)
-     - ``clkbuf_0_heap.stage[8].level.write_clock`` at (130.356, 21.06) um in all three
+     - 2.21% (15.5 mV)
+     - 2.01% (14.07 mV)
+     - 3.07% (21.48 mV)
+     - ``clock_htree_se_heap_2`` at (155.844, 29.16) um in sign-off, ``clock_sram_1`` at (155.574, 34.02) um in both estimates
 
 The aligned grid meets the limit of 2.4% at the virus power on both rails.
-With the shift, VSS reaches 3.09% and misses it, so keep every engine on the
+With the shift, VSS reaches 3.07% and misses it, so keep every engine on the
 alignment above. The IR record ("IR drop record") gives the same figures for
-run 23.
+run 26.
 
 Power and IR drop
 -----------------
@@ -183,33 +183,36 @@ the testbench's virus workload over 1,000 core cycles at the typical corner
    :header-rows: 1
 
    * - Figure
-     - Run 23
+     - Run 26
      - Source
    * - Virus power, TT 0.7 V
-     - 100.8 mW
+     - 101.3 mW
      - Sign-off
    * - Virus power at 1.25 x
-     - 126.0 mW
+     - 126.6 mW
      - Scaled from sign-off
    * - Worst drop, VDD, at 1.0 x
-     - 1.74% (12.2 mV)
+     - 1.82% (12.7 mV)
      - Sign-off
    * - Worst drop, VSS, at 1.0 x
-     - 1.73% (12.1 mV)
+     - 2.21% (15.5 mV)
      - Sign-off
    * - Worst drop, VDD, at 1.25 x
-     - 2.18%
+     - 2.28%
      - Scaled from sign-off
    * - Worst drop, VSS, at 1.25 x
-     - 2.17%
+     - 2.76%
      - Scaled from sign-off
 
 Sign-off solves the block's grid with ideal supplies at the bump feed
 points. The drop in the bumps, the package and any chip-level grid above the
 block is not included and adds to the block's own drop, so the chip's IR
-budget must be shared out between the chip and the block. In run 23 the
-block alone takes 1.74% on VDD and 1.73% on VSS of the 2.4% at the virus
-power, which leaves 0.66% and 0.67% of the supply for the chip. The virus
+budget must be shared out between the chip and the block. In run 26 the
+block alone takes 1.82% on VDD and 2.21% on VSS of the 2.4% at the virus
+power, which leaves 0.58% and 0.19% of the supply for the chip. The worst
+VSS point is a quadrant buffer of the heap's clock branches
+(``clock_htree_se_heap_2`` at (155.844, 29.16) um), which release 1.2 added
+beside the level 8 register files. The virus
 power counts each register file at more than the requirements give it, as
 Status explains, so the block's own drops above are pessimistic.
 
@@ -247,7 +250,7 @@ the mean arrival that the port budgets count from. Sign-off's register
 figures leave out the register-file clock pins. The clock report covers the slow
 and fast corners only.
 
-.. list-table:: ``core_clk`` tree, run 23 (ps)
+.. list-table:: ``core_clk`` tree, run 26 (ps)
    :header-rows: 1
    :widths: 40 12 12 12 24
 
@@ -257,57 +260,58 @@ and fast corners only.
      - FF
      - Source
    * - Insertion delay to the latest clock pin
-     - 326.1
+     - 322.3
      -
-     - 218.5
+     - 218.8
      - Clock report
    * - Earliest clock pin, a register file's
-     - 257.5
+     - 251.9
      -
-     - 169.1
+     - 168.4
      - Clock report
    * - Mean arrival
-     - 301.7
+     - 299.5
      -
-     - 201.0
+     - 200.2
      - Clock report
    * - Skew over all clock pins
-     - 68.7
+     - 70.4
      -
-     - 49.4
+     - 50.4
      - Clock report
    * - Register-file clock pins
-     - 257.5 to 277.1
+     - 251.9 to 260.2
      -
-     - 169.1 to 184.9
+     - 168.4 to 174.9
      - Clock report
    * - Port register farthest from the mean
-     - 19.7
+     - 24.5
      -
-     - 14.1
+     - 15.6
      - Clock report
    * - Mean arrival at the port registers
-     - 279.2
-     - 218.6
-     - 186.9
+     - 277.0
+     - 217.2
+     - 186.1
      - Sign-off
    * - Port register farthest from that mean
-     - 18.2
-     - 15.5
-     - 14.2
+     - 22.9
+     - 15.7
+     - 13.9
      - Sign-off
-   * - Worst clock-pin slew
+   * - Worst clock-pin slew, at a spare flip-flop
      -
-     - 48.5 (limit 60)
+     - 53.3 (limit 60)
      -
      - Sign-off
 
 The register files are clocked about 40 ps ahead of the registers on
-purpose, since their 240 ps clock-to-output starts the heap's stage paths.
+purpose, since their 240 ps clock-to-output starts the heap's stage paths,
+and each shares its branch with the write registers that capture its data.
 They are the earliest clock pins, and they set most of the skew. Balance the
 spine to the mean arrival, not to the earliest pin.
 
-.. list-table:: Mean arrival of the slow clocks' port registers, run 23, sign-off (ps)
+.. list-table:: Mean arrival of the slow clocks' port registers, run 26, sign-off (ps)
    :header-rows: 1
 
    * - Clock
@@ -315,13 +319,13 @@ spine to the mean arrival, not to the earliest pin.
      - TT
      - FF
    * - ``ring_clk``
-     - 67.5
-     - 49.7
-     - 40.6
+     - 66.6
+     - 49.2
+     - 40.2
    * - ``tap_tck``
-     - 93.5
-     - 66.8
-     - 52.8
+     - 102.7
+     - 73.8
+     - 58.6
 
 Port budgets
 ------------
@@ -458,7 +462,7 @@ build to the next. The TAP flip-flops are not scanned.
      - Scan in
      - Scan out
      - Clock
-     - Flip-flops in run 23 (scan flush)
+     - Flip-flops in run 26 (scan flush)
    * - 0 to 15
      - ``test_si[15:0]``
      - ``test_so[15:0]``
@@ -476,8 +480,10 @@ build to the next. The TAP flip-flops are not scanned.
      - 15,488
 
 A chain may invert between its scan input and output, and the netlist shows
-which do. In run 23 chains 13, 14 and 15 do not invert, and every other
-chain does.
+which do. In run 26 chains 13, 14 and 15 do not invert, and every other
+chain does. Each core chain starts on a flip-flop within 25 um of its scan
+input, and the ring chain 125.5 um from ``test_si[16]``. The 206 spare
+flip-flops are on no chain.
 
 MBIST through the TAP
 ~~~~~~~~~~~~~~~~~~~~~
@@ -590,37 +596,33 @@ final layout, its extracted parasitics and the functional SDC with the
 driving cells removed. A driving cell on the clock pin would otherwise be
 counted into every arc of the model.
 
-The LEF abstract and the two Liberty models that go with this guide were
-built from run 22's final layout, and run 23 rebuilt them identically. They
-are new with release 1.1, for the smaller outline, the moved pins and the
-new bump offset.
+The LEF abstract, the two Liberty models and the spare list that go with
+this guide were built from run 24b's final layout, and run 26 rebuilt them
+identically. They are new with release 1.2, for the larger outline with the
+spare cells and the new bump offset.
 
 Status
 ------
 
-Run 23 passed every sign-off item and every check of the project's own. Two
-items remain open in the sign-off pending list:
+Run 26 passed every sign-off item and every check of the project's own. One
+item remains open in the sign-off pending list:
 
 .. list-table::
    :header-rows: 1
    :widths: 36 38 26
 
    * - Item
-     - Run 23
+     - Run 26
      - Target
-   * - Setup margin at SS
-     - +8.4 ps
-     - 15 ps, aimed at for this release; 0 ps required
    * - Power of each register file in the virus power
-     - 7.87 mW, its own Liberty power of 5.87 mW plus the locked 2.0 mW, so 100.8 mW for the block
+     - 7.87 mW, its own Liberty power of 5.87 mW plus the locked 2.0 mW, so 101.3 mW for the block
      - 2.0 mW, as the requirements state, which would put the block near 42 mW (estimate)
 
-The setup row leaves the block's timing met, with less margin than was
-aimed at. The power row means that the virus power, and both static drops
-with it, overstate the block for chip planning. The drops pass at the
-higher power. "Run 13: closure of the open sign-off items", Static IR drop,
-gives the details.
+The power row means that the virus power, and both static drops with it,
+overstate the block for chip planning. The drops pass at the higher power.
+"Run 13: closure of the open sign-off items", Static IR drop, gives the
+details.
 
-Hold at FF is +6.6 ps, against the 4 to 6 ps by which flat timing at the top
-read hold inside a block worse than the block alone, so check hold in flat
-timing at the top.
+Setup at SS is met by 15.4 ps and hold at FF by 8.3 ps. Hold stays within
+a few ps of the 4 to 6 ps by which flat timing at the top read hold inside a
+block worse than the block alone, so check hold in flat timing at the top.

@@ -230,9 +230,9 @@ fast corner. A dash means the stage did not produce the figure.
      - 0
      - 11,293.0
      - 73,003
-   * - 24 (spare cells, heap clock branches; 24a: changed nets routed alone)
+   * - 24 (spare cells, heap clock branches, whole block routed after the repair; 24a: changed nets routed in one session)
      - 4
-     - views (24a: post-route stage stopped with 109 violations)
+     - views, sign-off run (24a: post-route stage stopped with 109 violations)
      - +8.9
      - 0
      - +8.0
@@ -240,16 +240,48 @@ fast corner. A dash means the stage did not produce the figure.
      - 0
      - 11,278.5 and 222.3 of spares
      - 72,890 and 1,957 spares
+   * - 24b (changed nets routed in fresh sessions)
+     - 4
+     - views
+     - +15.4
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 11,278.5 and 222.3 of spares
+     - 72,890 and 1,957 spares
+   * - 25 (clean build of the first release 1.2 candidate)
+     - 4
+     - stopped at placement
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 26 (release 1.2 build, make signoff)
+     - 4
+     - final, whole sign-off run and release run
+     - +15.4
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 11,278.5 and 222.3 of spares
+     - 72,890 and 1,957 spares
 
 Each run has a record beside this table, named after its number
-(``r01_batch.rst`` to ``r24_spares_tree.rst``); runs 16 and 17 share
+(``r01_batch.rst`` to ``r26_release.rst``); runs 16 and 17 share
 ``r16_setup_margin.rst``, and runs 18 to 21 share ``r18_stage_paths.rst``.
 Runs 05, 06 and 12 made no layout, so they have no row, and run 19 was
 stopped after placement (+20.5 ps), where runs 20 and 21 took over its placed
 database. The IR record is ``ir.rst``, the hand-off views are recorded in
 ``views.rst``, and ``signoff.csv`` holds the figures of the last whole
-sign-off run (run 23). Release 1.0 is described in ``release_1.0.rst`` and
-release 1.1 in ``release_1.1.rst``.
+sign-off run (run 26). Runs 24, 24a and 24b share ``r24_spares_tree.rst``,
+and run 25 was stopped at placement when run 24b replaced its candidate.
+Release 1.0 is described in ``release_1.0.rst``, release 1.1 in
+``release_1.1.rst`` and release 1.2 in ``release_1.2.rst``.
 
 RTL freeze
 ----------

@@ -548,3 +548,133 @@ Power by group, from the sign-off run's instances (the register files with their
      - 382,443
      - 0.00
      - 0.0
+
+6_final.odb, sign-off run of 2026-12-26 16:39 UTC, commit 2d0a34a with local changes
+------------------------------------------------------------------------------------
+
+The power is the sign-off run's (101.28 mW at 0.7 V, SRAMs included). The estimates are OpenROAD's analyze_power_grid with the platform's layer resistances, fed at 16 um squares under the pads, and are not sign-off figures.
+
+This is run 26, the release 1.2 build, with the outline of 197.64 x 131.76 um
+for the spare cells and the bump rows moved to 23.5 um (VDD) and 48.5 um
+(VSS). The local change is the runs/signoff.csv that the same run wrote with
+--record. The grid itself is the one of run 13. The clock tree changed: the
+heap's stage logic has quadrant buffers and taps of its own on the east
+side, and each register file's clock buffer hangs on the tap of its capture
+gate. The drop against release 1.1 (run 23):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Run 23
+     - Run 26
+   * - VDD, sign-off
+     - 1.741% at ``heap.narrow[5].macro[1].regfile.macro`` (98.026, 103.44)
+     - 1.821% at ``heap.narrow[5].macro[1].regfile.macro`` (98.026, 104.544)
+   * - VSS, sign-off
+     - 1.735% at ``clkbuf_0_heap.stage[8].level.write_clock`` (130.356, 21.06)
+     - 2.209% at ``clock_htree_se_heap_2`` (155.844, 29.16)
+   * - VDD, bumps shifted 25 um, estimate
+     - 1.861%
+     - 1.993%
+   * - VSS, bumps shifted 25 um, estimate
+     - 3.086%
+     - 3.068%
+
+VSS rose by 0.47 points. Its worst point is now one of the heap's new
+quadrant buffers, beside the level 8 register files and their clock
+buffers (``clock_sram_1`` is the worst point of both estimates), where the
+new branches put several strong clock buffers in the south band. The drop
+still passes 2.4%, with 0.19 points to spare. With the bumps shifted, VSS
+misses 2.4% as before, so the block must sit on the bump grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Source
+     - Worst drop (mV)
+     - Share of supply (%)
+     - Share at 1.25 x (%)
+     - Instance
+     - Location (um)
+   * - VDD
+     - sign-off
+     - 12.70
+     - 1.821
+     - 2.276
+     - ``heap.narrow[5].macro[1].regfile.macro``
+     - (98.026, 104.544)
+   * - VSS
+     - sign-off
+     - 15.50
+     - 2.209
+     - 2.762
+     - ``clock_htree_se_heap_2``
+     - (155.844, 29.16)
+   * - VDD
+     - estimate, design bumps
+     - 11.47
+     - 1.639
+     - 2.049
+     - ``heap.narrow[5].macro[1].regfile.macro``
+     - (98.026, 104.544)
+   * - VSS
+     - estimate, design bumps
+     - 14.07
+     - 2.010
+     - 2.513
+     - ``clock_sram_1``
+     - (155.574, 34.02)
+   * - VDD
+     - estimate, bumps shifted 25 um in x and y
+     - 13.95
+     - 1.993
+     - 2.491
+     - ``clock_sram_1``
+     - (155.574, 33.75)
+   * - VSS
+     - estimate, bumps shifted 25 um in x and y
+     - 21.48
+     - 3.068
+     - 3.835
+     - ``clock_sram_1``
+     - (155.574, 34.02)
+
+Power by group, from the sign-off run's instances (the register files with their added figure):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Instances
+     - Power (mW)
+     - Share (%)
+   * - register files
+     - 10
+     - 78.69
+     - 77.7
+   * - clock tree and gates
+     - 2,214
+     - 9.25
+     - 9.1
+   * - registers
+     - 15,761
+     - 8.85
+     - 8.7
+   * - logic
+     - 46,794
+     - 2.49
+     - 2.5
+   * - repair buffers
+     - 5,000
+     - 1.71
+     - 1.7
+   * - hold buffers
+     - 5,078
+     - 0.29
+     - 0.3
+   * - fill and taps
+     - 389,509
+     - 0.00
+     - 0.0

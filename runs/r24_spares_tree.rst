@@ -160,10 +160,10 @@ stage and the clock report use the extracted layout).
      - +4.9, +4.6 ps
    * - Post-route stage: setup before, after repair, after routing
      - +9.1, +12.7, +8.4 ps
-     - +15.5, +15.5, +8.9 ps
+     - +15.5, +15.5, +8.9 ps (24b: +15.4 ps after routing)
    * - Post-route stage: hold before, after repair, after routing
      - -0.2, +10.0, +7.7 ps
-     - +0.7, +10.0, +8.0 ps
+     - +0.7, +10.0, +8.0 ps (24b: +9.2 ps after routing)
    * - Hold buffers at the tree, global route, post-route stage
      - 3,464, 96, 1,013
      - 3,697, 113, 1,263 (and 10 on short branches)
@@ -181,11 +181,16 @@ stage and the clock report use the extracted layout).
      - 0
    * - Nets routed again by the post-route stage
      - every signal net
-     - every signal net (74,178), 33,116 with changed wires
+     - every signal net (74,178), 33,116 with changed wires (24b: 2,531 routed, 2,614 with changed wires)
    * - Wire after the post-route stage
      - 531,844 um
-     - 532,108 um
+     - 532,108 um (24b: 532,158 um)
 
 The flow took about 70 minutes from the floorplan to the views, 20.8 of them
-in detailed routing and 26.2 in the post-route stage. Run 25's sign-off run
-gives the sign-off figures of this layout.
+in detailed routing and 26.2 in the post-route stage. Run 24b's post-route
+stage took 26.5 minutes, two routing tries included. A sign-off run on each
+build matched the stage's timer: run 24 read +8.9 ps of setup at SS and +8.0
+ps of hold at FF, with drc and lvs failing on a GDS left from run 23 (a
+make fault, fixed since) and the SLVT planted fault stopping on a spare
+cell (fixed since); run 24b passed every item, +15.4 ps and +8.3 ps. Run 26
+rebuilt run 24b's layout from a clean checkout.

@@ -2,16 +2,16 @@ name,figure,value
 topk,bench_virus_rows_per_kcycle,8000
 topk,bench_virus_window_end_ns,2458.4
 topk,bench_virus_window_start_ns,1515.4
-topk,cell_area_um2,11293
-topk,core_area_um2,24223.2
-topk,die_area_um2,25615.9
+topk,cell_area_um2,11500.8
+topk,core_area_um2,24636.7
+topk,die_area_um2,26041
 topk,excepted_endpoints,612
 topk,exceptions,16
-topk,hold_slack_ns,0.006605
+topk,hold_slack_ns,0.008261
 topk,max_delays_ns,35.943
 topk,period_ns,0.943
-topk,power_mw,100.79
-topk,setup_slack_ns,0.008437
+topk,power_mw,101.277
+topk,setup_slack_ns,0.015357
 topk,synth_cells,65386
 topk,timed_endpoints,97450
-topk,wire_length_um,531845
+topk,wire_length_um,532320

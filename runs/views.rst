@@ -219,6 +219,25 @@ has no ``[[fault]]`` in the sign-off configuration: it took about 12 minutes
 on run 22, and a planted fault would repeat it in every sign-off run.
 ``make check-liberty-fault`` shows it failing on a bad model.
 
+Release 1.2
+-----------
+
+Run 26 rebuilt the views of run 24b's layout identically, and the Liberty
+check passed at both corners:
+
+.. code-block:: text
+
+   liberty check: slow, 3748 arcs, 0 failed
+   liberty check: fast, 3748 arcs, 0 failed
+   LIBERTY CHECK PASS
+
+The committed LEF abstract and Liberty models now come from run 24b's
+layout, with the outline of 197.64 x 131.76 um and the supply pins at the
+bump rows from 23.5 um (VDD) and 48.5 um (VSS). ``views/topk_spares.tsv`` is
+new: ``flow/spare_list.py`` writes it from the final database at ``make
+views``, after checking every spare cell against the list written at
+placement, and sign-off's rebuilt check compares it with each build.
+
 Not checked
 -----------
 
