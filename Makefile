@@ -452,3 +452,6 @@ check-liberty-fault:
 	if [ $$status -eq 1 ] && grep -q '^liberty check: FAIL m_axis_tvalid clock_to_output core_clk rise' $(REPORTS)/liberty_fault.txt \
 	  && [ $$(grep -c '^liberty check: FAIL' $(REPORTS)/liberty_fault.txt) -eq 1 ]; then \
 	  echo "liberty check fault: caught"; else echo "liberty check fault: not caught"; exit 1; fi
+
+# Metal-only change 1, on the release 1.2 database
+include eco/eco1/rules.mk

@@ -262,7 +262,7 @@ are dropped.
    * - 0
      - ID
      - R
-     - Bits 31 to 16 are 16'h544B, bits 15 to 8 are the version 8'h01, bits 3 to 0 are ``ring_id``, the others 0
+     - Bits 31 to 16 are 16'h544B, bits 15 to 8 are the version 8'h02, bits 3 to 0 are ``ring_id``, the others 0
    * - 1
      - CONFIG
      - RW
@@ -282,9 +282,32 @@ are dropped.
    * - 5 to 15
      - none
      -
-     - Reads return 0 and writes are ignored. Both set ERR_ADDR
+     - Reads return 0 and set no flag. Writes are ignored and set ERR_ADDR
 
-Writes to ID and COUNT are ignored and set no flag.
+Writes to ID and COUNT are ignored and set no flag. A read of an unused
+address is acknowledged like any other read, so software that discovers the
+ring can read every address of every node and find STATUS clean.
+
+The map above is that of the changed layout (release 1.3, metal-only change
+1), which is the layout handed off. The base layout (release 1.2) differs in
+two places, and software tells the two apart by the ID version:
+
+.. list-table:: Register map differences between the layouts
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Register
+     - Base layout, release 1.2
+     - Changed layout, release 1.3
+   * - ID bits 15 to 8, version
+     - 8'h01
+     - 8'h02
+   * - Addresses 5 to 15, read
+     - Returns 0 and sets ERR_ADDR
+     - Returns 0 and sets no flag
+   * - Addresses 5 to 15, write
+     - Ignored, sets ERR_ADDR
+     - Ignored, sets ERR_ADDR
 
 STATE is the engine state as the ring station sees it:
 
