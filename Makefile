@@ -379,31 +379,58 @@ SIGNOFF_CHECKS ?= floorplan-check
 floorplan-check: $(OUT)/3_place.odb
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $<
 
+# The base and the change are signed off side by side, each judged against the
+# figures committed in runs/signoff.csv, and each must end with SIGNOFF PASS.
+# make record renews those figures one level after the other.
+LEVELS := $(DESIGN) $(DESIGN)_eco1
+.PHONY: record $(addprefix signoff-,$(LEVELS)) $(addprefix record-,$(LEVELS))
+
 signoff:
 	$(MAKE) clean
-	$(MAKE) gds views
+	$(MAKE) gds views eco1-views
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --record || status=1; \
+	$(MAKE) -j2 --output-sync=target $(addprefix signoff-,$(LEVELS)) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
+$(addprefix signoff-,$(LEVELS)): signoff-%:
+	signoff run signoff/$*.toml -j $(THREADS) | tee build/signoff-$*.log
+	@tail -1 build/signoff-$*.log | grep -q '^SIGNOFF PASS' || { echo "signoff: $* did not pass"; exit 1; }
+
+record: $(addprefix record-,$(LEVELS))
+
+$(addprefix record-,$(LEVELS)): record-%:
+	signoff run signoff/$*.toml -j $(THREADS) --record
+
 clean:
-	rm -rf $(OUT)
+	rm -rf $(OUT) $(ECO1)
 
 FORCE:
 
 # Continuous integration
 # Sign-off's source checks, the flow through detailed placement with its placement
 # checks, sign-off's early timing checks and the floorplan and scan target check.
-.PHONY: ci
+# The change's source checks and its early check on the patched RTL's netlist run
+# beside the base's placement, so that CI stays near 20 minutes.
+.PHONY: ci ci-place ci-eco1
 ci:
 	@echo "== signoff lock, design, bench, mutants, coverage"
 	signoff run signoff/topk.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci -j $(THREADS)
-	$(MAKE) gpl-check place
+	$(MAKE) -j2 --output-sync=target ci-place ci-eco1
 	@echo "== signoff early"
 	signoff run signoff/topk.toml --early $(OUT)/3_place.odb -j $(THREADS)
 	@echo "== floorplan and scan targets"
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(OUT)/3_place.odb
+
+ci-place:
+	$(MAKE) gpl-check place
+
+ci-eco1:
+	$(MAKE) eco1-synth
+	@echo "== signoff lock, design, bench, mutants, coverage of metal-only change 1"
+	signoff run signoff/topk_eco1.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci-eco1 -j $(THREADS)
+	@echo "== signoff early on the patched RTL's netlist"
+	signoff run signoff/topk_eco1.toml --early $(ECO1)/1_synth.v -j $(THREADS)
 
 # Project checks
 # Scan flush, four-state reset check, clock tree, cell mix and IR record. Each runs

@@ -1226,6 +1226,142 @@ three registers of the threshold pipe split that distance into four segments
 of about 40 um at most, each with a full cycle (estimate), so none of them is
 a tight path.
 
+Metal-only change 1
+-------------------
+
+Release 1.2 is the base layout, and its base layers are frozen. The first
+change after it is made in the metal layers alone, on release 1.2's final
+database, and is signed off as its own level, ``topk_eco1``. It changes the
+ring station's register map in two places ("Sawfly-TOPK interface", Register
+map): a read of an unused address (5 to 15) sets no flag, and the ID version
+reads 8'h02.
+
+Patches and build
+~~~~~~~~~~~~~~~~~
+
+The base's ``rtl/``, ``tb/``, constraints and flow stay as they are, so
+``make`` still rebuilds release 1.2's final database. The change's RTL,
+testbench and model edits are patches in ``eco/eco1/``, which ``make eco1-src``
+applies to a copy in ``build/topk_eco1/src``. Before the change's stages run,
+``make`` compares the base's final database, DEF and netlist with
+``runs/release_1.2.md5`` and stops on any difference.
+
+The change's stages (``eco/eco1/rules.mk``) each save a database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Result
+   * - Synthesis of the patched RTL
+     - ``flow/synth.tcl``, the base's settings
+     - ``1_synth.v``, the netlist that ``equiv`` compares with
+   * - Cone comparison
+     - ``eco/eco1/cone_diff.py``
+     - The registers and outputs whose logic differs
+   * - Mapping
+     - ``eco/eco1/map.tcl``
+     - ``1_map.odb``
+   * - Tie-offs and guides
+     - ``eco/eco1/tie.py``
+     - ``2_tie.odb``
+   * - Routing of the changed nets
+     - ``flow/eco_route.tcl``, release 1.2's post-route stage
+     - ``3_route.odb``
+   * - Extraction and timing
+     - ``flow/eco_time.tcl``, ``flow/wire_diff.py``
+     - ``4_extract.spef``, the changed wires
+   * - Final database
+     - ``flow/final.tcl``
+     - ``6_final.odb``, DEF, netlist, then GDS and views
+
+Logic difference
+~~~~~~~~~~~~~~~~
+
+No tool computes the patch. ``cone_diff.py`` gives every register output,
+register-file output and input port the same random values in the base's and
+the patched synthesized netlists, carries them through each cell's Liberty
+function, and compares the values at every register input and output port.
+Three registers of the ring station differ, and nothing else:
+``err_addr`` and ``ring_o_data[8]`` and ``ring_o_data[9]``. ``map.tcl`` stops
+if that list is not the one it patches.
+
+In the base netlist ``bad_addr`` is an OA211 whose B input is the frame
+select (``serve``). The same netlist already has the write select
+(``serve && ring_i_write``) as an AND2 for the CONFIG, COMMAND and STATUS
+writes, so the change moves the OA211's B pin onto that net and needs no new
+gate.
+
+The read data of bits 8 and 9 are an OA222 (bit 8, inverted) and an OAI22
+(bit 9). Bit 8 took its 1 at address 0 from the product of COUNT bit 8
+(inverted) and address bit 2, an AND2 that is 0 at address 0 and equals the
+inverted COUNT bit at address 4. In the changed layout that term comes from
+the ring cluster's spare OR2, inverted COUNT bit 8 or inverted address bit 2,
+which is 1 at address 0. The AND2 that this frees is moved to inverted COUNT
+bit 9, and bit 9's OAI22 takes it with the term that is 0 at addresses 0 and
+4, so bit 9 reads 1 at address 0. Every input of the two gates that change
+function is used, so no input is left to tie off. ``tie.py`` still checks
+every cell that the change touched, ties any open input or any input of a
+cell whose output is no longer read to the nearest cluster's TIELO net, and
+fails on an open input anywhere.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Pin
+     - Base net
+     - Changed net
+   * - Spare OR2 ``spare_ring_0_or2_0``
+     - A, B, Y
+     - Cluster tie, tie, none
+     - Inverted COUNT bit 8, inverted address bit 2, ``eco1_version_bit8``
+   * - Bit 8 OA222
+     - B1
+     - AND2 of COUNT bit 8 and address bit 2
+     - ``eco1_version_bit8``
+   * - That AND2
+     - A
+     - Inverted COUNT bit 8
+     - Inverted COUNT bit 9
+   * - Bit 9 OAI22
+     - B1, B2
+     - Address not 4 term, inverted COUNT bit 9
+     - Address not 0 or 4 term, the AND2
+   * - ``bad_addr`` OA211
+     - B
+     - Frame select
+     - Write select
+
+The change moves eight pins, uses one spare cell and changes ten nets. Those
+nets and their cells lie within 10 um of each other beside the ring
+station's registers, and the spare OR2 is within 1 um of the gates it
+feeds.
+
+Masks
+~~~~~
+
+Each changed net gets guides over its pins' bounding box on M1 to M3 only,
+and release 1.2's post-route stage routes those nets with every other wire
+kept. M1 to M3 and V1 and V2 are the layers of the short local wires that
+the ring station already uses, so the change needs nothing above them. M4 and
+up, and V3 and up, are kept, M8, M9, V7 and V8 with them. The router may take
+up a few neighbours of the changed nets in its repair, on the same layers.
+
+Sign-off
+~~~~~~~~
+
+``signoff/topk_eco1.toml`` includes the locked ``signoff/topk_eco1.limits.toml``
+(the limits of ``topk``), and judges the patched copy's design, bench,
+coverage and mutants, gate simulation of the changed netlist, ``equiv`` with
+the patched RTL's synthesized netlist as ``files.synth``, ``rtl``, timing in
+every mode and corner, electrical rules, IR drop, DRC and LVS, and the
+rebuilt views. Its ``[frozen]`` table starts from release 1.2's final
+database and keeps the ports, clock tree, base layers, pins, pin order and
+outline, and every layer above M3 with its vias. Its goals hold cells added,
+removed, resized and moved at 0, and the nets rerouted at most NETS_GOAL.
+
 Verification
 ------------
 

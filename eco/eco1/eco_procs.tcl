@@ -89,6 +89,19 @@ proc rewire {inst pin net} {
   puts [format "eco: %s/%s moved from %s to %s" [$inst getName] $pin $old_name [$net getName]]
 }
 
+# Take a pin off its net and leave it for the tie-off step at the given value
+proc unwire {inst pin value} {
+  set iterm [inst_pin $inst $pin]
+  set old [$iterm getNet]
+  if { $old ne "NULL" } {
+    lappend ::eco_changed_nets [$old getName]
+    $iterm disconnect
+  }
+  lappend ::eco_ties [list [$inst getName] $pin $value]
+  lappend ::eco_edits [list [$inst getName] $pin [expr {$old eq "NULL" ? "(none)" : [$old getName]}] "(tie $value)"]
+  puts [format "eco: %s/%s left open, to be tied to %s" [$inst getName] $pin $value]
+}
+
 # A spare cell of a cluster, by kind, that nothing uses yet
 proc free_spare {cluster kind} {
   foreach inst [[eco_block] getInsts] {

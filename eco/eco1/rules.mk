@@ -12,7 +12,7 @@ BASE_SOURCES := $(wildcard rtl/*.sv tb/*.sv tb/macros/*.sv model/*.py)
 # The changed nets are guided onto these layers only
 export ECO1_GUIDE_LAYERS := M1 M2 M3
 
-.PHONY: eco1 eco1-src eco1-synth eco1-base eco1-diff eco1-map eco1-tie eco1-route eco1-final eco1-views
+.PHONY: eco1 eco1-src eco1-synth eco1-base eco1-diff eco1-map eco1-tie eco1-route eco1-final eco1-views eco1-cones
 eco1: eco1-views
 
 eco1-src: $(ECO1_SRC)/patched
@@ -93,11 +93,13 @@ $(ECO1)/3_route.odb: $(ECO1)/2_tie.odb flow/eco_route.tcl flow/load.tcl
 	  done; exit $$status)
 
 # Extraction and timing, and the wires that changed
-$(ECO1)/4_extract.spef: $(ECO1)/3_route.odb flow/eco_time.tcl flow/wire_diff.py flow/load.tcl
+$(ECO1)/4_extract.spef: $(ECO1)/3_route.odb flow/eco_time.tcl flow/wire_diff.py eco/eco1/changed_paths.tcl flow/load.tcl
 	$(call eco1_stage,4_extract,INPUT_DB=$< OUTPUT_SPEF=$@ REPORTS=$(ECO1_REPORTS) \
 	  CORNERS="$(REPAIR_CORNERS)" $(OPENROAD_ROUTE) flow/eco_time.tcl)
 	$(call eco1_stage,wire_diff,BEFORE_DB=$(OUT)/6_final.odb AFTER_DB=$< REROUTED=$(ECO1_REPORTS)/eco_rerouted.rpt \
 	  NEIGHBOURS=$(ECO1_REPORTS)/eco_neighbours.rpt $(OPENROAD_PYTHON) flow/wire_diff.py)
+	$(call eco1_stage,changed_paths,INPUT_DB=$< SPEF=$@ REPORTS=$(ECO1_REPORTS) REPORT=$(ECO1_REPORTS)/changed_paths.rpt \
+	  CORNERS="$(REPAIR_CORNERS)" $(OPENROAD) eco/eco1/changed_paths.tcl)
 
 # Final database, DEF and netlist
 $(ECO1)/6_final.odb: $(ECO1)/3_route.odb $(ECO1)/4_extract.spef flow/final.tcl flow/area_report.tcl flow/load.tcl
@@ -105,3 +107,44 @@ $(ECO1)/6_final.odb: $(ECO1)/3_route.odb $(ECO1)/4_extract.spef flow/final.tcl f
 	  OUTPUT_NETLIST=$(ECO1)/6_final.v REPORTS=$(ECO1_REPORTS) $(OPENROAD) flow/final.tcl)
 
 $(ECO1)/6_final.def $(ECO1)/6_final.v: $(ECO1)/6_final.odb
+
+# Compare the changed layout's netlist with the patched RTL's and with the base's
+# Against the patched RTL's synthesized netlist only the spare flip-flops and the
+# scan outputs, which synthesis leaves out, may differ. Against the base layout
+# exactly the registers that the synthesized netlists told apart must differ.
+eco1-cones: $(ECO1_REPORTS)/cones_checked
+$(ECO1_REPORTS)/cones_checked: $(ECO1)/6_final.v $(ECO1)/1_synth.v $(ECO1_REPORTS)/cone_diff.rpt eco/eco1/cone_diff.py
+	$(call eco1_stage,cones_synth,python3 eco/eco1/cone_diff.py $(ECO1)/1_synth.v $(ECO1)/6_final.v $(ECO1_REPORTS)/cones_synth.rpt)
+	$(call eco1_stage,cones_base,python3 eco/eco1/cone_diff.py $(OUT)/6_final.v $(ECO1)/6_final.v $(ECO1_REPORTS)/cones_base.rpt)
+	@if grep -v '^#' $(ECO1_REPORTS)/cones_synth.rpt | grep -v -E '^(register spare_[a-z0-9]+_[0-9]+_flop_[0-9]+|output test_so\[[0-9]+\])$$'; then \
+	  echo "eco1: the changed layout differs from the patched RTL's netlist at the endpoints above"; exit 1; fi
+	@grep -v '^#' $(ECO1_REPORTS)/cone_diff.rpt > $(ECO1_REPORTS)/cones_expected.rpt
+	@if ! grep -v '^#' $(ECO1_REPORTS)/cones_base.rpt | diff - $(ECO1_REPORTS)/cones_expected.rpt; then \
+	  echo "eco1: the changed layout differs from the base elsewhere than the patched RTL does"; exit 1; fi
+	@echo "eco1: the changed layout differs from the base at the patched registers alone, and agrees with the patched RTL"
+	touch $@
+
+# GDS and hand-off views of the changed layout, by the base's rules in the change's folder
+# The final database and the bump feed points are the change's own, so make must
+# not try to build them from the base's stages there.
+$(ECO1)/power_sources.toml: $(OUT)/power_sources.toml
+	cp $< $@
+
+$(ECO1)/spares_placed.tsv: $(OUT)/6_final.odb
+	cp $(OUT)/spares_placed.tsv $@
+
+eco1-views: $(ECO1_REPORTS)/cones_checked $(ECO1)/6_final.odb $(ECO1)/power_sources.toml $(ECO1)/spares_placed.tsv $(ECO1_REPORTS)/changes.tsv
+	USED=$(abspath $(ECO1_REPORTS)/spares_used.rpt) $(MAKE) --no-print-directory OUT=$(ECO1) \
+	  -o $(ECO1)/6_final.odb -o $(ECO1)/6_final.def -o $(ECO1)/6_final.v -o $(ECO1)/power_sources.toml gds views
+	$(MAKE) --no-print-directory $(ECO1_REPORTS)/change.png
+
+# Spare cells used and nets changed
+$(ECO1_REPORTS)/changes.tsv: $(ECO1)/6_final.odb eco/eco1/change_list.py
+	$(call eco1_stage,change_list,BASE_DB=$(OUT)/6_final.odb INPUT_DB=$< REPORTS=$(ECO1_REPORTS) \
+	  NEIGHBOURS=$(ECO1_REPORTS)/eco_neighbours.rpt OUTPUT=$@ SHAPES=$(ECO1_REPORTS)/change_shapes.tsv \
+	  $(OPENROAD_PYTHON) eco/eco1/change_list.py)
+
+# Picture of the ring station's area with the used spare cells and the changed wires
+$(ECO1_REPORTS)/change.png: $(ECO1)/6_final.gds $(ECO1_REPORTS)/changes.tsv eco/eco1/change_image.py
+	$(call eco1_stage,change_image,klayout -zz -rd gds=$(ECO1)/6_final.gds -rd shapes=$(ECO1_REPORTS)/change_shapes.tsv \
+	  -rd layer_properties=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd output=$@ -r eco/eco1/change_image.py)

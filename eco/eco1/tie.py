@@ -40,7 +40,7 @@ def net_pins(net):
 
 
 def nearest_tie(block, inst):
-    """The low tie net of the spare cluster nearest to an instance"""
+    """The TIELO net of the spare cluster nearest to an instance"""
     x, y = inst.getLocation()
     best = None
     for tie in block.getInsts():
@@ -56,21 +56,35 @@ def nearest_tie(block, inst):
     return best[1].findITerm("L").getNet()
 
 
-def tie_inputs(block, inst, changed, record, reason):
-    tie_net = nearest_tie(block, inst)
-    for iterm in inst.getITerms():
-        if not is_input(iterm):
-            continue
-        old = iterm.getNet()
-        if old is not None and old.getName() == tie_net.getName():
-            continue
-        if old is not None:
-            changed.add(old.getName())
-            iterm.disconnect()
-        iterm.connect(tie_net)
-        changed.add(tie_net.getName())
-        record.append(f"{inst.getName()}/{iterm.getMTerm().getName()}\t{tie_net.getName()}\t{reason}")
-        print(f"tie: {inst.getName()}/{iterm.getMTerm().getName()} tied to {tie_net.getName()} ({reason})")
+def cluster_tie(block, inst, value, changed, spares):
+    """The net of the nearest cluster's TIELO, or of its TIEHI, which a change may put to use"""
+    low = nearest_tie(block, inst)
+    if value == "0":
+        return low
+    cluster = low.getName()[: -len("_low")]
+    for tie in sorted(block.getInsts(), key=lambda inst: inst.getName()):
+        if tie.getName().startswith(f"{cluster}_tiehi_"):
+            output = tie.findITerm("H")
+            if output.getNet() is None:
+                tie.setDoNotTouch(False)
+                output.connect(odb.dbNet.create(block, f"{cluster}_high"))
+                spares.append(tie.getName())
+                print(f"tie: {tie.getName()} drives {cluster}_high")
+            changed.add(output.getNet().getName())
+            return output.getNet()
+    fail(f"cluster {cluster} has no TIEHI cell")
+
+
+def tie_pin(block, inst, pin, value, changed, record, spares, reason):
+    iterm = inst.findITerm(pin)
+    net = cluster_tie(block, inst, value, changed, spares)
+    if iterm.getNet() is not None:
+        changed.add(iterm.getNet().getName())
+        iterm.disconnect()
+    iterm.connect(net)
+    changed.add(net.getName())
+    record.append(f"{inst.getName()}/{pin}\t{net.getName()}\t{reason}")
+    print(f"tie: {inst.getName()}/{pin} tied to {net.getName()} ({reason})")
 
 
 def main():
@@ -82,14 +96,16 @@ def main():
     touched = {edit[0] for edit in edits}
     record = []
 
-    # Tie off the open inputs of every cell that the change touched
-    print(f"tie: checking {len(touched)} touched cells")
-    for name in sorted(touched):
+    # Tie off the inputs that the mapping left open, at the value its function needs
+    spares = read_lines(f"{reports}/map_spares.rpt")
+    for name, pin, value in [line.split("\t") for line in read_lines(f"{reports}/map_ties.rpt")]:
         inst = block.findInst(name)
-        if any(is_input(iterm) and iterm.getNet() is None for iterm in inst.getITerms()):
-            tie_inputs(block, inst, changed, record, "open input")
+        if inst.findITerm(pin).getNet() is not None:
+            fail(f"{name}/{pin} is listed for a tie-off but connected")
+        tie_pin(block, inst, pin, value, changed, record, spares, f"unused input, held at {value}")
 
     # Tie off the inputs of cells whose outputs the change left unread
+    print(f"tie: checking {len(touched)} touched cells")
     for name in sorted(touched):
         inst = block.findInst(name)
         outputs = [iterm for iterm in inst.getITerms() if is_output(iterm)]
@@ -108,7 +124,9 @@ def main():
                 iterm.disconnect()
                 if len(list(net.getITerms())) == 0:
                     odb.dbNet.destroy(net)
-        tie_inputs(block, inst, changed, record, "output unread after the change")
+        for iterm in inst.getITerms():
+            if is_input(iterm):
+                tie_pin(block, inst, iterm.getMTerm().getName(), "0", changed, record, spares, "output unread after the change")
 
     # Check that no input anywhere is open
     for inst in block.getInsts():
@@ -167,6 +185,8 @@ def main():
     with open(f"{reports}/tie_offs.rpt", "w") as channel:
         channel.write("# Inputs tied off by the change: pin, tie net, reason\n")
         channel.writelines(line + "\n" for line in record)
+    with open(f"{reports}/spares_used.rpt", "w") as channel:
+        channel.writelines(name + "\n" for name in spares)
     with open(f"{reports}/eco_changed.rpt", "w") as channel:
         channel.writelines(name + "\n" for name in sorted(changed))
     odb.write_db(database, os.environ["OUTPUT_DB"])
