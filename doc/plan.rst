@@ -1287,24 +1287,30 @@ Three registers of the ring station differ, and nothing else:
 ``err_addr`` and ``ring_o_data[8]`` and ``ring_o_data[9]``. ``map.tcl`` stops
 if that list is not the one it patches.
 
-In the base netlist ``bad_addr`` is an OA211 whose B input is the frame
-select (``serve``). The same netlist already has the write select
-(``serve && ring_i_write``) as an AND2 for the CONFIG, COMMAND and STATUS
-writes, so the change moves the OA211's B pin onto that net and needs no new
-gate.
+The mapping is chosen so that every net it changes is one that the base
+routes on M2 and M3 alone, which keeps M4 and above (see Masks below). The
+cells it uses are those of the ring station's spare cluster, 1 um or less
+from the gates they feed.
 
-The read data of bits 8 and 9 are an OA222 (bit 8, inverted) and an OAI22
-(bit 9). Bit 8 took its 1 at address 0 from the product of COUNT bit 8
-(inverted) and address bit 2, an AND2 that is 0 at address 0 and equals the
-inverted COUNT bit at address 4. In the changed layout that term comes from
-the ring cluster's spare OR2, inverted COUNT bit 8 or inverted address bit 2,
-which is 1 at address 0. The AND2 that this frees is moved to inverted COUNT
-bit 9, and bit 9's OAI22 takes it with the term that is 0 at addresses 0 and
-4, so bit 9 reads 1 at address 0. Every input of the two gates that change
-function is used, so no input is left to tie off. ``tie.py`` still checks
-every cell that the change touched, ties any open input or any input of a
-cell whose output is no longer read to the nearest cluster's TIELO net, and
-fails on an open input anywhere.
+``bad_addr`` is an OA211 of the address terms and the frame select
+(``serve``), and it feeds the ERR_ADDR flag's next-state OA21. The same
+netlist already holds the write select (``serve && ring_i_write``) as an AND2
+for the CONFIG, COMMAND and STATUS writes. The spare AND2 takes ``bad_addr``
+and the write select, and feeds the OA21 in place of ``bad_addr``.
+
+The read data of bits 8 and 9 go into AO22 cells whose second product is the
+read select, which is 1 on a read frame at addresses 0, 1, 3 and 4. Bit 8's
+data is an inverted OA222 whose B1 term is the product of COUNT bit 8
+(inverted) and address bit 2. That product is 0 at address 0, which gives
+the version its bit 8. The spare OR2 adds the inverted address bit 2 to it,
+so the term is 1 at address 0 and unchanged at address 4. Bit 9's data is an
+OAI22, and at address 0 it must now read 1. Within the four addresses of the
+read select, address 0 is the only one at which the NOR2 of address bits 3
+and 2 and the NAND2 of address bit 0 with that NOR2 are both 1. The spare
+AOI22, used as an AOI21, and the spare inverter form the OR of bit 9's old
+data with that product, and the result feeds the AO22. The AOI22's fourth
+input is left unused, so the tie-off step ties it to the cluster's TIEHI
+cell, which the change puts to use for this.
 
 .. list-table::
    :header-rows: 1
@@ -1313,31 +1319,54 @@ fails on an open input anywhere.
      - Pin
      - Base net
      - Changed net
+   * - Spare AND2 ``spare_ring_0_and2_0``
+     - A, B, Y
+     - Cluster TIELO, TIELO, open
+     - ``bad_addr``, write select, ``eco1_bad_write``
+   * - ERR_ADDR next-state OA21
+     - A2
+     - ``bad_addr``
+     - ``eco1_bad_write``
    * - Spare OR2 ``spare_ring_0_or2_0``
      - A, B, Y
-     - Cluster tie, tie, none
-     - Inverted COUNT bit 8, inverted address bit 2, ``eco1_version_bit8``
-   * - Bit 8 OA222
+     - TIELO, TIELO, open
+     - Bit 8's count term, inverted address bit 2, ``eco1_version_bit8``
+   * - Bit 8's OA222
      - B1
-     - AND2 of COUNT bit 8 and address bit 2
+     - Bit 8's count term
      - ``eco1_version_bit8``
-   * - That AND2
-     - A
-     - Inverted COUNT bit 8
-     - Inverted COUNT bit 9
-   * - Bit 9 OAI22
-     - B1, B2
-     - Address not 4 term, inverted COUNT bit 9
-     - Address not 0 or 4 term, the AND2
-   * - ``bad_addr`` OA211
-     - B
-     - Frame select
-     - Write select
+   * - Spare AOI22 ``spare_ring_0_aoi22_0``
+     - A1, A2, B1, B2, Y
+     - TIELO on all four, open
+     - Bit 9's old data, TIEHI, NOR2 of address bits 3 and 2, NAND2 of address bit 0 and that NOR2, ``eco1_version_bit9_n``
+   * - Spare inverter ``spare_ring_0_inv_0``
+     - A, Y
+     - TIELO, open
+     - ``eco1_version_bit9_n``, ``eco1_version_bit9``
+   * - Bit 9's AO22
+     - B2
+     - Bit 9's old data
+     - ``eco1_version_bit9``
+   * - Spare TIEHI ``spare_ring_0_tiehi_0``
+     - H
+     - open
+     - ``spare_ring_0_high``
 
-The change moves eight pins, uses one spare cell and changes ten nets. Those
-nets and their cells lie within 10 um of each other beside the ring
-station's registers, and the spare OR2 is within 1 um of the gates it
-feeds.
+The change moves 16 pins, ties one input off, uses five spare cells (AND2,
+OR2, AOI22, inverter and TIEHI) and changes 13 nets: the eight base nets
+above, the cluster's TIELO net, and four new ones. No base cell changes
+function and none is left unread, so no base cell's inputs are tied off.
+``tie.py`` checks every touched cell for that, fails on an open input
+anywhere, and fails if the nets whose pins changed are not exactly the
+edited ones.
+
+After the final stage, ``eco1-cones`` compares the changed layout's netlist
+with the base's final netlist and with the patched RTL's synthesized
+netlist, by the same random simulation. Against the base exactly the three
+registers above differ, and against the patched RTL nothing differs but the
+spare flip-flops and the scan outputs, which synthesis does not hold.
+Sign-off's ``equiv`` then proves the changed netlist against the patched
+RTL's.
 
 Masks
 ~~~~~
