@@ -1232,8 +1232,9 @@ Verification
 The reference model (``model/topk_model.py``) gives the expected result of a
 query, checks a result against the tie rule of "Sawfly-TOPK interface",
 Entries and order, and runs the exact heap, feeder and drain of this plan. It
-also writes the directed cases and the virus opening into ``tests/cases/``.
-Run it as follows:
+also writes the directed cases and the virus opening into ``tests/cases/``,
+and models the ring station's register map of the base layout, release 1.2
+("Sawfly-TOPK interface", Register map). Run it as follows:
 
 .. list-table::
    :header-rows: 1
@@ -1248,7 +1249,7 @@ Run it as follows:
    * - ``python3 model/topk_model.py query --k K [--asc] KEY ...``
      - Prints the result of one query
    * - ``python3 -m pytest model``
-     - Tests the model itself (12 tests)
+     - Tests the model itself (22 tests)
 
 The self-checking testbench (``tb/topk_tb.sv``) drives the top level from
 this plan and "Sawfly-TOPK interface", and judges each result against a sort

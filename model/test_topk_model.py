@@ -125,3 +125,125 @@ def test_case_words_decode():
         cases += 1
     assert words[position] >> 48 == model.END_MAGIC
     assert cases == len(model.directed_cases())
+
+
+# Ring station
+
+RING_ID = 0xA
+
+
+def serve(station, write, addr, data=0):
+    return station.frame(model.Frame(True, write, RING_ID, addr, data, False))
+
+
+def test_ring_registers_after_reset():
+    station = model.RingStation(RING_ID)
+    assert station.read(model.REG_CONFIG) == 0x000101FF
+    assert station.read(model.REG_COMMAND) == 0
+    assert station.read(model.REG_STATUS) == model.STATE_IDLE
+
+
+def test_ring_id_reads_mark_version_and_node():
+    assert model.RingStation(RING_ID).read(model.REG_ID) == 0x544B010A
+    for ring_id in range(16):
+        assert model.RingStation(ring_id).read(model.REG_ID) & 0xFFFF == 0x0100 | ring_id
+
+
+def test_ring_frames_for_other_nodes_pass_unchanged():
+    station = model.RingStation(RING_ID)
+    for addr in range(model.REGISTERS):
+        for frame in (model.Frame(True, True, RING_ID ^ 1, addr, 0xFFFFFFFF, False),
+                      model.Frame(True, False, RING_ID ^ 8, addr, 0x1234, True),
+                      model.Frame(False, True, RING_ID, addr, 0xFFFFFFFF, False)):
+            assert station.frame(frame) == frame
+    assert station.errors == 0
+    assert station.read(model.REG_CONFIG) == 0x000101FF
+
+
+def test_ring_frames_for_this_node_are_acknowledged():
+    station = model.RingStation(RING_ID)
+    answer = serve(station, False, model.REG_CONFIG, 0xDEADBEEF)
+    assert answer.ack and answer.data == 0x000101FF
+    answer = serve(station, True, model.REG_CONFIG, 0x00010000)
+    assert answer.ack and answer.data == 0x00010000
+    assert station.errors == model.ERR_K
+
+
+def test_ring_config_fields_and_refusals():
+    station = model.RingStation(RING_ID)
+    station.write(model.REG_CONFIG, 0xFFFF0007)
+    assert station.read(model.REG_CONFIG) == 0x00010007
+    for bad in (0x00010000, 0x00000200, 0x0001FFFF, 0x00008001):
+        station.write(model.REG_CONFIG, bad)
+        assert station.errors == model.ERR_K
+        assert station.read(model.REG_CONFIG) == 0x00010007
+        station.write(model.REG_STATUS, model.ERR_K)
+    station.engine(model.STATE_BUSY)
+    station.write(model.REG_CONFIG, 5)
+    assert station.errors == model.ERR_CONFIG
+    station.write(model.REG_CONFIG, 0)
+    assert station.errors == model.ERR_CONFIG | model.ERR_K
+    assert station.read(model.REG_CONFIG) == 0x00010007
+
+
+def test_ring_start_count_and_count_valid():
+    station = model.RingStation(RING_ID)
+    station.write(model.REG_COMMAND, 0xFFFFFFFE)
+    assert station.starts == 0
+    station.write(model.REG_COMMAND, 1)
+    assert station.state() == model.STATE_BUSY
+    station.write(model.REG_COMMAND, 1)
+    station.write(model.REG_CONFIG, 9)
+    assert station.starts == 1
+    assert station.errors == model.ERR_START | model.ERR_CONFIG
+    station.engine(model.STATE_DONE, 7)
+    assert station.read(model.REG_STATUS) & 0x7 == model.COUNT_VALID | model.STATE_DONE
+    assert station.read(model.REG_COUNT) == 7
+    station.write(model.REG_COMMAND, 1)
+    assert station.starts == 2
+    assert station.read(model.REG_STATUS) & model.COUNT_VALID == 0
+
+
+def test_ring_test_mode_refuses_start_and_config():
+    station = model.RingStation(RING_ID)
+    station.engine(model.STATE_RESET)
+    station.write(model.REG_CONFIG, 5)
+    station.write(model.REG_COMMAND, 1)
+    assert station.starts == 0
+    assert station.errors == model.ERR_START | model.ERR_CONFIG
+    assert station.read(model.REG_STATUS) & 0x7 == model.STATE_RESET
+
+
+def test_ring_writes_to_id_and_count_are_ignored():
+    station = model.RingStation(RING_ID)
+    station.write(model.REG_ID, 0xFFFFFFFF)
+    station.write(model.REG_COUNT, 0xFFFFFFFF)
+    assert station.errors == 0
+    assert station.read(model.REG_ID) == 0x544B010A
+    assert station.read(model.REG_COUNT) == 0
+
+
+def test_ring_w1c_clears_only_the_flags_written():
+    station = model.RingStation(RING_ID)
+    station.write(9, 0)
+    station.write(model.REG_CONFIG, 0)
+    assert station.errors == model.ERR_ADDR | model.ERR_K
+    station.write(model.REG_STATUS, model.ERR_K | 0xF7)
+    assert station.errors == model.ERR_ADDR
+    station.write(model.REG_STATUS, 0)
+    assert station.errors == model.ERR_ADDR
+    station.reset()
+    assert station.errors == 0
+
+
+def test_ring_unused_addresses():
+    station = model.RingStation(RING_ID)
+    station.write(model.REG_CONFIG, 0)
+    for addr in range(model.REG_COUNT + 1, model.REGISTERS):
+        assert serve(station, False, addr, 0xFFFFFFFF) == (True, False, RING_ID, addr, 0, True)
+        assert station.errors == model.ERR_K | model.ERR_ADDR
+        station.write(model.REG_STATUS, model.ERR_ADDR)
+        assert serve(station, True, addr, 0xFFFFFFFF).ack
+        assert station.errors == model.ERR_K | model.ERR_ADDR
+        station.write(model.REG_STATUS, model.ERR_ADDR)
+        assert station.errors == model.ERR_K

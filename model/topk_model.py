@@ -4,6 +4,7 @@
 import argparse
 import random
 import sys
+from collections import namedtuple
 from pathlib import Path
 
 KEY_MASK = 0xFFFFFFFF
@@ -396,6 +397,114 @@ def write_cases(folder, command):
     lines += [f"{key:08x}" for key in opening]
     (folder / "virus_opening.hex").write_text("\n".join(lines) + "\n")
     return len(words)
+
+
+# Ring station register map
+
+REG_ID = 0
+REG_CONFIG = 1
+REG_COMMAND = 2
+REG_STATUS = 3
+REG_COUNT = 4
+REGISTERS = 16
+
+ID_MARK = 0x544B
+ID_VERSION = 0x01
+CONFIG_DESC = 1 << 16
+
+STATE_RESET = 0b00
+STATE_IDLE = 0b01
+STATE_BUSY = 0b11
+STATE_DONE = 0b10
+
+COUNT_VALID = 1 << 2
+ERR_START = 1 << 8
+ERR_K = 1 << 9
+ERR_CONFIG = 1 << 10
+ERR_ADDR = 1 << 11
+ERR_MASK = ERR_START | ERR_K | ERR_CONFIG | ERR_ADDR
+
+Frame = namedtuple("Frame", "valid write node addr data ack")
+
+
+class RingStation:
+    """Register map of one ring station, one frame at a time.
+
+    The core is reduced to the state that the station reads, which the
+    caller moves with engine(). An accepted START reads BUSY until then.
+    """
+
+    def __init__(self, ring_id):
+        self.ring_id = ring_id
+        self.engine_state = STATE_IDLE
+        self.count = 0
+        self.starts = 0
+        self.reset()
+
+    def reset(self):
+        """Ring reset: CONFIG to its reset value, no flag, no START in flight."""
+        self.k = K_MAX
+        self.desc = True
+        self.errors = 0
+        self.start_pending = False
+
+    def engine(self, state, count=None):
+        """The core reads state, which ends a START handshake."""
+        self.engine_state = state
+        self.start_pending = False
+        if state == STATE_DONE and count is not None:
+            self.count = count
+
+    def state(self):
+        return STATE_BUSY if self.start_pending else self.engine_state
+
+    def ready(self):
+        return self.state() in (STATE_IDLE, STATE_DONE)
+
+    def read(self, addr):
+        if addr == REG_ID:
+            return (ID_MARK << 16) | (ID_VERSION << 8) | self.ring_id
+        if addr == REG_CONFIG:
+            return (CONFIG_DESC if self.desc else 0) | self.k
+        if addr == REG_STATUS:
+            state = self.state()
+            return self.errors | (COUNT_VALID if state == STATE_DONE else 0) | state
+        if addr == REG_COUNT:
+            return self.count
+        if addr > REG_COUNT:
+            self.errors |= ERR_ADDR
+        return 0
+
+    def write(self, addr, data):
+        if addr == REG_CONFIG:
+            k = data & 0xFFFF
+            k_legal = 1 <= k <= K_MAX
+            if not k_legal:
+                self.errors |= ERR_K
+            if not self.ready():
+                self.errors |= ERR_CONFIG
+            if k_legal and self.ready():
+                self.k = k
+                self.desc = bool(data & CONFIG_DESC)
+        elif addr == REG_COMMAND and data & 1:
+            if self.ready():
+                self.start_pending = True
+                self.starts += 1
+            else:
+                self.errors |= ERR_START
+        elif addr == REG_STATUS:
+            self.errors &= ~(data & ERR_MASK)
+        elif addr > REG_COUNT:
+            self.errors |= ERR_ADDR
+
+    def frame(self, frame):
+        """Serve a frame for this node, pass any other unchanged."""
+        if not frame.valid or frame.node != self.ring_id:
+            return frame
+        if frame.write:
+            self.write(frame.addr, frame.data)
+            return frame._replace(ack=True)
+        return frame._replace(data=self.read(frame.addr), ack=True)
 
 
 def main(argv=None):
