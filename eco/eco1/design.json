@@ -85,7 +85,8 @@
       "+test=state_reads",
       "+test=ring_reset",
       "+test=mbist_resets",
-      "+test=resets_together"
+      "+test=resets_together",
+      "+test=unused_addresses"
     ]
   },
   "spec": "doc/plan.rst",
