@@ -1309,8 +1309,11 @@ read select, address 0 is the only one at which the NOR2 of address bits 3
 and 2 and the NAND2 of address bit 0 with that NOR2 are both 1. The spare
 AOI22, used as an AOI21, and the spare inverter form the OR of bit 9's old
 data with that product, and the result feeds the AO22. The AOI22's fourth
-input is left unused, so the tie-off step ties it to the cluster's TIEHI
-cell, which the change puts to use for this.
+input is left unused, and the tie-off step ties it high. The high net comes
+from the cluster's second spare inverter, whose input is already on the
+TIELO net. The cluster's TIEHI would serve as well, but it has no connection
+in the base, and sign-off's frozen netlist comparison then counts it as an
+added cell once it drives a net (run 27).
 
 .. list-table::
    :header-rows: 1
@@ -1338,7 +1341,7 @@ cell, which the change puts to use for this.
    * - Spare AOI22 ``spare_ring_0_aoi22_0``
      - A1, A2, B1, B2, Y
      - TIELO on all four, open
-     - Bit 9's old data, TIEHI, NOR2 of address bits 3 and 2, NAND2 of address bit 0 and that NOR2, ``eco1_version_bit9_n``
+     - Bit 9's old data, ``spare_ring_0_high``, NOR2 of address bits 3 and 2, NAND2 of address bit 0 and that NOR2, ``eco1_version_bit9_n``
    * - Spare inverter ``spare_ring_0_inv_0``
      - A, Y
      - TIELO, open
@@ -1347,13 +1350,13 @@ cell, which the change puts to use for this.
      - B2
      - Bit 9's old data
      - ``eco1_version_bit9``
-   * - Spare TIEHI ``spare_ring_0_tiehi_0``
-     - H
-     - open
-     - ``spare_ring_0_high``
+   * - Spare inverter ``spare_ring_0_inv_1``
+     - A, Y
+     - TIELO, open
+     - TIELO, ``spare_ring_0_high``
 
 The change moves 16 pins, ties one input off, uses five spare cells (AND2,
-OR2, AOI22, inverter and TIEHI) and changes 13 nets: the eight base nets
+OR2, AOI22 and two inverters) and changes 13 nets: the eight base nets
 above, the cluster's TIELO net, and four new ones. No base cell changes
 function and none is left unread, so no base cell's inputs are tied off.
 ``tie.py`` checks every touched cell for that, fails on an open input

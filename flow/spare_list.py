@@ -14,12 +14,6 @@ dbu = block.getDbUnitsPerMicron()
 reference = os.environ.get("REFERENCE", "")
 failures = []
 
-# Spare cells that a metal-only change has put to use
-used = set()
-if os.environ.get("USED"):
-    with open(os.environ["USED"]) as listing:
-        used = {line.strip() for line in listing if line.strip() and not line.startswith("#")}
-
 # List every spare cell with its place and its connections
 rows = []
 clusters = {}
@@ -34,30 +28,21 @@ for inst in sorted(block.getInsts(), key=lambda inst: inst.getName()):
     region, cluster, kind = match.groups()
     x, y = inst.getLocation()
     clock = "-"
-    drives = []
     for iterm in inst.getITerms():
         if iterm.getSigType() in ("POWER", "GROUND"):
             continue
         net = iterm.getNet()
         pin = iterm.getMTerm().getName()
         if iterm.isOutputSignal() and kind != "tie" and net is not None:
-            drives.append(net.getName())
-            if name not in used:
-                failures.append(f"{name}/{pin} drives {net.getName()}")
-        elif name in used:
-            continue
+            failures.append(f"{name}/{pin} drives {net.getName()}")
         elif iterm.isInputSignal() and pin == "CLK":
             clock = net.getName() if net is not None else "open"
         elif iterm.isInputSignal() and (net is None or net.getName() != f"spare_{region}_{cluster}_low"):
             failures.append(f"{name}/{pin} is not on its tie net")
     if inst.getPlacementStatus() != "FIRM":
         failures.append(f"{name} is {inst.getPlacementStatus()}, not FIRM")
-    if name in used and not drives:
-        failures.append(f"{name} is listed as used but drives nothing")
-    row = (name, inst.getMaster().getName(), region, cluster, f"{x / dbu:.3f}", f"{y / dbu:.3f}", inst.getOrient(), clock)
-    if used:
-        row += (" ".join(drives) if drives else "-",)
-    rows.append(row)
+    rows.append((name, inst.getMaster().getName(), region, cluster, f"{x / dbu:.3f}", f"{y / dbu:.3f}",
+                 inst.getOrient(), clock))
     clusters.setdefault((region, cluster), []).append((x / dbu, y / dbu))
 print(f"spare list: {len(rows)} spare cells in {len(clusters)} clusters")
 
@@ -86,13 +71,8 @@ if reference:
 
 with open(os.environ["OUTPUT"], "w") as listing:
     listing.write(f"# Spare cells of {block.getName()}, written by flow/spare_list.py (make views)\n")
-    if used:
-        listing.write(f"# {len(rows)} cells in {len(clusters)} clusters, {len(used)} used by a metal-only change and\n")
-        listing.write("# driving the nets in the last column, the others with inputs on the cluster's tie net and outputs open\n")
-        listing.write("instance\tmaster\tregion\tcluster\tx_um\ty_um\torient\tclock\tdrives\n")
-    else:
-        listing.write(f"# {len(rows)} cells in {len(clusters)} clusters, inputs on the cluster's tie net, outputs open\n")
-        listing.write("instance\tmaster\tregion\tcluster\tx_um\ty_um\torient\tclock\n")
+    listing.write(f"# {len(rows)} cells in {len(clusters)} clusters, inputs on the cluster's tie net, outputs open\n")
+    listing.write("instance\tmaster\tregion\tcluster\tx_um\ty_um\torient\tclock\n")
     for row in rows:
         listing.write("\t".join(row) + "\n")
 print(f"spare list: wrote {os.environ['OUTPUT']}")

@@ -16,8 +16,8 @@ gds = "build/topk_eco1/6_final.gds"
 [frozen]
 start = "build/topk/6_final.odb"
 keep = ["ports", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
-layers = LAYERS
-reason = "metal-only change 1 reuses one AND2 and one spare OR2 and moves eight pins, so only the changed nets' wires on M1 to M3 and their vias may differ"
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "metal-only change 1 uses five spare cells and moves 16 pins, so only the 13 changed nets may differ, on M1 to M4 and the vias V1 to V3"
 
 # No cell may be added, removed, resized or moved
 [[goal]]
@@ -38,7 +38,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = NETS
+max = 13
 
 # Register files of the heap, with the testbench's models
 [[macro]]

@@ -11,10 +11,10 @@ foreach corner $::env(CORNERS) {
 # Report the worst setup and hold path through each moved pin
 set report [open $::env(REPORT) w]
 foreach edit [read_lines $::env(REPORTS)/map_edits.rpt] {
-  lassign [split $edit \t] inst_name pin
+  lassign [split $edit \t] inst_name pin before after
   set inst [find_inst $inst_name]
   set iterm [inst_pin $inst $pin]
-  if { [$iterm isOutputSignal] } {
+  if { [$iterm isOutputSignal] || [string match "(tie*" $after] } {
     continue
   }
   set sta_pin [get_pins [$inst getName]/$pin]
@@ -35,8 +35,8 @@ close $report
 foreach {delay corner} {max slow min fast} {
   set pins {}
   foreach edit [read_lines $::env(REPORTS)/map_edits.rpt] {
-    lassign [split $edit \t] inst_name pin
-    if { ![[inst_pin [find_inst $inst_name] $pin] isOutputSignal] } {
+    lassign [split $edit \t] inst_name pin before after
+    if { ![[inst_pin [find_inst $inst_name] $pin] isOutputSignal] && ![string match "(tie*" $after] } {
       lappend pins [get_pins [[find_inst $inst_name] getName]/$pin]
     }
   }

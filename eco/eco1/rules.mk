@@ -1,5 +1,6 @@
 # Metal-only change 1
 
+BASE_OUT := build/$(DESIGN)
 ECO1 := build/$(DESIGN)_eco1
 ECO1_SRC := $(ECO1)/src
 ECO1_LOGS := $(ECO1)/logs
@@ -11,6 +12,10 @@ BASE_SOURCES := $(wildcard rtl/*.sv tb/*.sv tb/macros/*.sv model/*.py)
 
 # The changed nets are guided onto these layers only
 export ECO1_GUIDE_LAYERS := M1 M2 M3
+
+# The views of the changed layout are made by a second make with OUT set to the
+# change's folder, which needs only the base's rules.
+ifeq ($(OUT),$(BASE_OUT))
 
 .PHONY: eco1 eco1-src eco1-synth eco1-base eco1-diff eco1-map eco1-tie eco1-route eco1-final eco1-views eco1-cones
 eco1: eco1-views
@@ -51,9 +56,9 @@ $(ECO1_SRC)/patched: $(ECO1_STAMPS)/src
 
 # Release 1.2's final database, DEF and netlist, compared with the release's checksums
 # The change starts from this database, so any difference stops the build here.
-$(ECO1)/base.md5: $(OUT)/6_final.odb $(OUT)/6_final.def $(OUT)/6_final.v runs/release_1.2.md5
+$(ECO1)/base.md5: $(BASE_OUT)/6_final.odb $(BASE_OUT)/6_final.def $(BASE_OUT)/6_final.v runs/release_1.2.md5
 	@mkdir -p $(ECO1)
-	cd $(OUT) && md5sum 6_final.odb 6_final.def 6_final.v > $(abspath $@).new
+	cd $(BASE_OUT) && md5sum 6_final.odb 6_final.def 6_final.v > $(abspath $@).new
 	@if grep -v '^#' runs/release_1.2.md5 | diff - $@.new; then echo "eco1: the base equals release 1.2"; \
 	else echo "eco1: the base differs from runs/release_1.2.md5"; rm -f $@.new; exit 1; fi
 	mv $@.new $@
@@ -67,17 +72,17 @@ $(ECO1)/1_synth.v: $(ECO1_STAMPS)/synth
 	$(call eco1_stage,1_synth,RTL_FILES="$(ECO1_RTL)" SYNTH_OUTPUT=$@ yosys -c flow/synth.tcl)
 
 # Registers and outputs whose logic the patch changes
-$(ECO1_REPORTS)/cone_diff.rpt: $(OUT)/1_synth.v $(ECO1)/1_synth.v eco/eco1/cone_diff.py
-	$(call eco1_stage,cone_diff,python3 eco/eco1/cone_diff.py $(OUT)/1_synth.v $(ECO1)/1_synth.v $@)
+$(ECO1_REPORTS)/cone_diff.rpt: $(BASE_OUT)/1_synth.v $(ECO1)/1_synth.v eco/eco1/cone_diff.py
+	$(call eco1_stage,cone_diff,python3 eco/eco1/cone_diff.py $(BASE_OUT)/1_synth.v $(ECO1)/1_synth.v $@)
 
 # Changed logic onto the ring station's spare cells
 $(ECO1)/1_map.odb: $(ECO1)/base.md5 $(ECO1_REPORTS)/cone_diff.rpt eco/eco1/map.tcl eco/eco1/eco_procs.tcl flow/load.tcl
-	$(call eco1_stage,1_map,INPUT_DB=$(OUT)/6_final.odb OUTPUT_DB=$@ CONE_DIFF=$(ECO1_REPORTS)/cone_diff.rpt \
+	$(call eco1_stage,1_map,INPUT_DB=$(BASE_OUT)/6_final.odb OUTPUT_DB=$@ CONE_DIFF=$(ECO1_REPORTS)/cone_diff.rpt \
 	  REPORTS=$(ECO1_REPORTS) $(OPENROAD) eco/eco1/map.tcl)
 
 # Unused inputs tied off, and the changed nets with their guides
 $(ECO1)/2_tie.odb: $(ECO1)/1_map.odb eco/eco1/tie.py
-	$(call eco1_stage,2_tie,INPUT_DB=$< OUTPUT_DB=$@ BASE_DB=$(OUT)/6_final.odb REPORTS=$(ECO1_REPORTS) \
+	$(call eco1_stage,2_tie,INPUT_DB=$< OUTPUT_DB=$@ BASE_DB=$(BASE_OUT)/6_final.odb REPORTS=$(ECO1_REPORTS) \
 	  $(OPENROAD_PYTHON) eco/eco1/tie.py)
 
 # Routing of the changed nets with the post-route stage of release 1.2
@@ -96,7 +101,7 @@ $(ECO1)/3_route.odb: $(ECO1)/2_tie.odb flow/eco_route.tcl flow/load.tcl
 $(ECO1)/4_extract.spef: $(ECO1)/3_route.odb flow/eco_time.tcl flow/wire_diff.py eco/eco1/changed_paths.tcl flow/load.tcl
 	$(call eco1_stage,4_extract,INPUT_DB=$< OUTPUT_SPEF=$@ REPORTS=$(ECO1_REPORTS) \
 	  CORNERS="$(REPAIR_CORNERS)" $(OPENROAD_ROUTE) flow/eco_time.tcl)
-	$(call eco1_stage,wire_diff,BEFORE_DB=$(OUT)/6_final.odb AFTER_DB=$< REROUTED=$(ECO1_REPORTS)/eco_rerouted.rpt \
+	$(call eco1_stage,wire_diff,BEFORE_DB=$(BASE_OUT)/6_final.odb AFTER_DB=$< REROUTED=$(ECO1_REPORTS)/eco_rerouted.rpt \
 	  NEIGHBOURS=$(ECO1_REPORTS)/eco_neighbours.rpt $(OPENROAD_PYTHON) flow/wire_diff.py)
 	$(call eco1_stage,changed_paths,INPUT_DB=$< SPEF=$@ REPORTS=$(ECO1_REPORTS) REPORT=$(ECO1_REPORTS)/changed_paths.rpt \
 	  CORNERS="$(REPAIR_CORNERS)" $(OPENROAD) eco/eco1/changed_paths.tcl)
@@ -115,7 +120,7 @@ $(ECO1)/6_final.def $(ECO1)/6_final.v: $(ECO1)/6_final.odb
 eco1-cones: $(ECO1_REPORTS)/cones_checked
 $(ECO1_REPORTS)/cones_checked: $(ECO1)/6_final.v $(ECO1)/1_synth.v $(ECO1_REPORTS)/cone_diff.rpt eco/eco1/cone_diff.py
 	$(call eco1_stage,cones_synth,python3 eco/eco1/cone_diff.py $(ECO1)/1_synth.v $(ECO1)/6_final.v $(ECO1_REPORTS)/cones_synth.rpt)
-	$(call eco1_stage,cones_base,python3 eco/eco1/cone_diff.py $(OUT)/6_final.v $(ECO1)/6_final.v $(ECO1_REPORTS)/cones_base.rpt)
+	$(call eco1_stage,cones_base,python3 eco/eco1/cone_diff.py $(BASE_OUT)/6_final.v $(ECO1)/6_final.v $(ECO1_REPORTS)/cones_base.rpt)
 	@if grep -v '^#' $(ECO1_REPORTS)/cones_synth.rpt | grep -v -E '^(register spare_[a-z0-9]+_[0-9]+_flop_[0-9]+|output test_so\[[0-9]+\])$$'; then \
 	  echo "eco1: the changed layout differs from the patched RTL's netlist at the endpoints above"; exit 1; fi
 	@grep -v '^#' $(ECO1_REPORTS)/cone_diff.rpt > $(ECO1_REPORTS)/cones_expected.rpt
@@ -127,20 +132,24 @@ $(ECO1_REPORTS)/cones_checked: $(ECO1)/6_final.v $(ECO1)/1_synth.v $(ECO1_REPORT
 # GDS and hand-off views of the changed layout, by the base's rules in the change's folder
 # The final database and the bump feed points are the change's own, so make must
 # not try to build them from the base's stages there.
-$(ECO1)/power_sources.toml: $(OUT)/power_sources.toml
+$(ECO1)/power_sources.toml: $(BASE_OUT)/power_sources.toml
 	cp $< $@
 
-$(ECO1)/spares_placed.tsv: $(OUT)/6_final.odb
-	cp $(OUT)/spares_placed.tsv $@
+# Spare list of the changed layout, checked against the base's
+$(ECO1)/views/$(DESIGN)_spares.tsv: $(ECO1)/6_final.odb $(BASE_OUT)/views/$(DESIGN)_spares.tsv eco/eco1/spare_list.py
+	@mkdir -p $(ECO1)/views
+	$(call eco1_stage,spare_list,INPUT_DB=$< BASE_LIST=$(BASE_OUT)/views/$(DESIGN)_spares.tsv USED=$(ECO1_REPORTS)/spares_used.rpt \
+	  OUTPUT=$@ $(OPENROAD_PYTHON) eco/eco1/spare_list.py)
 
-eco1-views: $(ECO1_REPORTS)/cones_checked $(ECO1)/6_final.odb $(ECO1)/power_sources.toml $(ECO1)/spares_placed.tsv $(ECO1_REPORTS)/changes.tsv
-	USED=$(abspath $(ECO1_REPORTS)/spares_used.rpt) $(MAKE) --no-print-directory OUT=$(ECO1) \
-	  -o $(ECO1)/6_final.odb -o $(ECO1)/6_final.def -o $(ECO1)/6_final.v -o $(ECO1)/power_sources.toml gds views
+eco1-views: $(ECO1_REPORTS)/cones_checked $(ECO1)/6_final.odb $(ECO1)/power_sources.toml $(ECO1)/views/$(DESIGN)_spares.tsv \
+  $(ECO1_REPORTS)/changes.tsv
+	$(MAKE) --no-print-directory OUT=$(ECO1) -o $(ECO1)/6_final.odb -o $(ECO1)/6_final.def -o $(ECO1)/6_final.v \
+	  -o $(ECO1)/power_sources.toml -o $(ECO1)/views/$(DESIGN)_spares.tsv gds views
 	$(MAKE) --no-print-directory $(ECO1_REPORTS)/change.png
 
 # Spare cells used and nets changed
 $(ECO1_REPORTS)/changes.tsv: $(ECO1)/6_final.odb eco/eco1/change_list.py
-	$(call eco1_stage,change_list,BASE_DB=$(OUT)/6_final.odb INPUT_DB=$< REPORTS=$(ECO1_REPORTS) \
+	$(call eco1_stage,change_list,BASE_DB=$(BASE_OUT)/6_final.odb INPUT_DB=$< REPORTS=$(ECO1_REPORTS) \
 	  NEIGHBOURS=$(ECO1_REPORTS)/eco_neighbours.rpt OUTPUT=$@ SHAPES=$(ECO1_REPORTS)/change_shapes.tsv \
 	  $(OPENROAD_PYTHON) eco/eco1/change_list.py)
 
@@ -148,3 +157,14 @@ $(ECO1_REPORTS)/changes.tsv: $(ECO1)/6_final.odb eco/eco1/change_list.py
 $(ECO1_REPORTS)/change.png: $(ECO1)/6_final.gds $(ECO1_REPORTS)/changes.tsv eco/eco1/change_image.py
 	$(call eco1_stage,change_image,klayout -zz -rd gds=$(ECO1)/6_final.gds -rd shapes=$(ECO1_REPORTS)/change_shapes.tsv \
 	  -rd layer_properties=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd output=$@ -r eco/eco1/change_image.py)
+
+# Copy the changed layout's LEF, Liberty models, spare list and change list into
+# the repository, where sign-off compares them with a fresh build
+.PHONY: eco1-update-views
+eco1-update-views: eco1-views
+	@mkdir -p views/eco1
+	cp $(ECO1)/views/$(DESIGN).lef $(ECO1)/views/$(DESIGN)_slow.lib $(ECO1)/views/$(DESIGN)_fast.lib \
+	  $(ECO1)/views/$(DESIGN)_spares.tsv views/eco1/
+	cp $(ECO1_REPORTS)/changes.tsv eco/eco1/changes.tsv
+
+endif

@@ -57,22 +57,30 @@ def nearest_tie(block, inst):
 
 
 def cluster_tie(block, inst, value, changed, spares):
-    """The net of the nearest cluster's TIELO, or of its TIEHI, which a change may put to use"""
+    """The nearest cluster's TIELO net, or a high net from a spare inverter on it"""
     low = nearest_tie(block, inst)
     if value == "0":
         return low
+    # The cluster's TIEHI has no connection in the base, and the frozen netlist
+    # comparison then counts it as an added cell once it drives a net, so a high
+    # input takes a spare inverter whose input is already on the TIELO net.
     cluster = low.getName()[: -len("_low")]
-    for tie in sorted(block.getInsts(), key=lambda inst: inst.getName()):
-        if tie.getName().startswith(f"{cluster}_tiehi_"):
-            output = tie.findITerm("H")
-            if output.getNet() is None:
-                tie.setDoNotTouch(False)
-                output.connect(odb.dbNet.create(block, f"{cluster}_high"))
-                spares.append(tie.getName())
-                print(f"tie: {tie.getName()} drives {cluster}_high")
-            changed.add(output.getNet().getName())
-            return output.getNet()
-    fail(f"cluster {cluster} has no TIEHI cell")
+    high = block.findNet(f"{cluster}_high")
+    if high is not None:
+        return high
+    for spare in sorted(block.getInsts(), key=lambda inst: inst.getName()):
+        if not spare.getName().startswith(f"{cluster}_inv_"):
+            continue
+        output = spare.findITerm("Y")
+        if output.getNet() is None and spare.findITerm("A").getNet() == low:
+            spare.setDoNotTouch(False)
+            high = odb.dbNet.create(block, f"{cluster}_high")
+            output.connect(high)
+            spares.append(spare.getName())
+            changed.add(high.getName())
+            print(f"tie: {spare.getName()} drives {high.getName()} from {low.getName()}")
+            return high
+    fail(f"cluster {cluster} has no free inverter for a high tie-off")
 
 
 def tie_pin(block, inst, pin, value, changed, record, spares, reason):
