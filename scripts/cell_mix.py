@@ -6,7 +6,9 @@ from pathlib import Path
 
 import odb
 
-ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import level  # noqa: E402
+
 SLVT_LIMIT_PCT = 32.0
 UTILIZATION_PCT = 54.0
 
@@ -28,7 +30,7 @@ def fail(message):
 
 
 parser = argparse.ArgumentParser(description="SLVT share, utilization and outline of a database")
-parser.add_argument("database", nargs="?", default=str(ROOT / "build/topk/6_final.odb"))
+parser.add_argument("database", nargs="?", default=str(level.BUILD / "6_final.odb"))
 arguments = parser.parse_args()
 database = Path(arguments.database)
 if not database.exists():

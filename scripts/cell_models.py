@@ -5,7 +5,8 @@ import re
 import subprocess
 from pathlib import Path
 
-ROOT = Path(__file__).resolve().parent.parent
+import level
+
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 LIB_DIR = FLOW_HOME / "platforms/asap7/lib/NLDM"
 FAMILIES = ("AO_{vt}_SS_nldm_211120.lib.gz", "INVBUF_{vt}_SS_nldm_220122.lib.gz", "OA_{vt}_SS_nldm_211120.lib.gz",
@@ -74,10 +75,10 @@ def write(folder, log, netlist=None):
 
 def final_netlist(folder, tag):
     """The final netlist, or one written from the placed database while there is none."""
-    final = ROOT / "build/topk/6_final.v"
+    final = level.BUILD / "6_final.v"
     if final.exists():
         return final
-    database = ROOT / "build/topk/3_place.odb"
+    database = level.BUILD / "3_place.odb"
     if not database.exists():
         raise FileNotFoundError(f"neither {final} nor {database} exists")
     folder = Path(folder)

@@ -13,8 +13,15 @@ proc env_or {name default} {
     return $default
 }
 
-set database [file normalize [env_or CLOCK_REPORT_DB [file join $root build/topk/6_final.odb]]]
-set parasitics [env_or CLOCK_REPORT_SPEF_DIR [file join $root build/signoff/topk/parasitics]]
+# Read the level that make names in LEVEL, the base by default
+set level [env_or LEVEL topk]
+if {![regexp {^\w+$} $level]} {
+    puts "clock report: LEVEL=$level is not a level name"
+    puts "CLOCK REPORT FAIL"
+    exit 1
+}
+set database [file normalize [env_or CLOCK_REPORT_DB [file join $root build $level 6_final.odb]]]
+set parasitics [env_or CLOCK_REPORT_SPEF_DIR [file join $root build signoff $level parasitics]]
 set constraints [file normalize [env_or CLOCK_REPORT_SDC_DIR [file join $root constraints]]]
 
 # Run each corner and mode in a session of its own
@@ -177,7 +184,7 @@ foreach net [$block getNets] {
 # Take signoff's extraction first, else the flow's own of the hand-off views
 set spef [file join $parasitics $corner.spef]
 if {![file exists $spef]} {
-    set spef [file join $root build/topk/views topk_[dict get {SS slow FF fast} $corner].spef]
+    set spef [file join $root build $level views topk_[dict get {SS slow FF fast} $corner].spef]
 }
 if {[file exists $spef]} {
     read_spef $spef

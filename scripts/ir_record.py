@@ -12,7 +12,9 @@ import tomllib
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow"))
+sys.path.insert(0, str(Path(__file__).resolve().parent))
 from bumps import PAD, first_bumps  # noqa: E402
+import level  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
@@ -20,7 +22,9 @@ PLATFORM = FLOW_HOME / "platforms/asap7"
 RAILS = ("VDD", "VSS")
 BUMP_PITCH = 50.0
 SHIFT = 25.0
-RECORD = ROOT / "runs/ir.rst"
+
+# Keep the base's record in runs/ir.rst and every other level's apart beside it
+RECORD = ROOT / ("runs/ir.rst" if level.NAME == level.BASE else f"runs/ir_{level.NAME}.rst")
 SOLVE_SECONDS = 1800
 
 ESTIMATE_TCL = """
@@ -168,9 +172,9 @@ def nominal_voltage(corner):
 
 def main():
     parser = argparse.ArgumentParser(description="Record the worst static drop of each rail and a shifted-bump estimate")
-    parser.add_argument("--signoff", default=str(ROOT / "build/signoff/topk"), help="signoff's output folder")
-    parser.add_argument("--database", default=str(ROOT / "build/topk/6_final.odb"))
-    parser.add_argument("--out", default=str(ROOT / "build/checks/ir"))
+    parser.add_argument("--signoff", default=str(level.SIGNOFF), help="signoff's output folder")
+    parser.add_argument("--database", default=str(level.BUILD / "6_final.odb"))
+    parser.add_argument("--out", default=str(level.checks("ir")))
     parser.add_argument("--record", default=str(RECORD))
     arguments = parser.parse_args()
     signoff = Path(arguments.signoff).resolve()
@@ -193,8 +197,12 @@ def main():
     instances = signoff / "power/instances.tsv"
     if not instances.exists():
         fail(f"{instances} does not exist")
-    limits = tomllib.loads((ROOT / "signoff/topk.limits.toml").read_text())
+    if not level.LIMITS.is_file():
+        fail(f"{level.LIMITS} does not exist")
+    limits = tomllib.loads(level.LIMITS.read_text())
     macro_mw = limits.get("power", {}).get("macro_mw", {})
+    if not macro_mw:
+        fail(f"{level.LIMITS} gives no register-file power (power.macro_mw)")
     lines = []
     total = 0.0
     drawing = set()
@@ -293,7 +301,8 @@ def main():
         entry += [f"   * - {group}", f"     - {count:,}", f"     - {1e3 * watts:.2f}", f"     - {100 * watts / total:.1f}"]
     record = Path(arguments.record)
     if not record.exists():
-        record.write_text("IR drop record\n==============\n\n"
+        title = "IR drop record" if level.NAME == level.BASE else f"IR drop record of {level.NAME}"
+        record.write_text(f"{title}\n{'=' * len(title)}\n\n"
                           "Each entry gives the worst static drop of each rail at the virus workload's power, "
                           "as sign-off measured it, and an estimate with the bump grid shifted by half a pitch. "
                           "The limit is 3% at 1.25 times that power.\n")

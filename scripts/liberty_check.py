@@ -7,8 +7,11 @@ import subprocess
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import level  # noqa: E402
+
 ROOT = Path(__file__).resolve().parent.parent
-BUILD = ROOT / "build/topk"
+BUILD = level.BUILD
 CORNERS = ("slow", "fast")
 PORTS = re.compile(r"^(s_axis_|m_axis_|ring_i_|ring_id|ring_o_)")
 ABSOLUTE_PS = 2.0
@@ -199,7 +202,7 @@ def measure(corners):
             session.kill()
             fail(f"{corner}: the STA session ran past {TIMEOUT} s")
         if status != 0 or not output.is_file():
-            fail(f"{corner}: the STA session failed, see build/topk/reports/port_timing_{corner}.log")
+            fail(f"{corner}: the STA session failed, see {BUILD / f'reports/port_timing_{corner}.log'}")
     return {corner: output for corner, (_, output) in sessions.items()}
 
 
