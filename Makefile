@@ -411,11 +411,22 @@ ci:
 # reads the last sign-off run, so make signoff runs them after the command.
 CHECKS := scan-flush xcheck clock-report cell-mix ir-record liberty
 SIGNOFF_CHECKS += checks
-.PHONY: checks $(addprefix check-,$(CHECKS))
+.PHONY: checks checks-eco1 $(addprefix check-,$(CHECKS))
+
+# Level whose layout a check reads, from build/LEVEL, build/signoff/LEVEL and signoff/LEVEL.toml
+# A level other than the base writes its check outputs under build/checks/LEVEL and its
+# IR record to runs/ir_LEVEL.rst, so the base's record and folders stay as they are.
+export LEVEL ?= $(DESIGN)
 
 checks:
 	@status=0; \
-	for check in $(CHECKS); do $(MAKE) --no-print-directory check-$$check || status=1; done; \
+	for check in $(CHECKS); do $(MAKE) --no-print-directory check-$$check LEVEL=$(DESIGN) || status=1; done; \
+	exit $$status
+
+# The same checks on the layout of metal-only change 1
+checks-eco1:
+	@status=0; \
+	for check in $(CHECKS); do $(MAKE) --no-print-directory check-$$check LEVEL=$(DESIGN)_eco1 || status=1; done; \
 	exit $$status
 
 check-scan-flush:
