@@ -1,10 +1,11 @@
 """Deliberate test bug: a scan chain cut at one flop"""
 
+import os
 import re
 import sys
 from pathlib import Path
 
-netlist = Path("build/topk/6_final.v")
+netlist = Path("build", os.environ.get("LEVEL") or "topk", "6_final.v")
 if not netlist.exists():
     sys.exit(f"break scan chain: {netlist} does not exist")
 text = netlist.read_text()

@@ -1,8 +1,10 @@
 """Deliberate test bug: a delay cell in place of a clock leaf buffer"""
 
+import os
+
 import odb
 
-database = "build/topk/6_final.odb"
+database = f"build/{os.environ.get('LEVEL') or 'topk'}/6_final.odb"
 db = odb.dbDatabase.create()
 odb.read_db(db, database)
 block = db.getChip().getBlock()
