@@ -158,6 +158,20 @@ all seven fail ("Run 12: testbench gaps, mutants and coverage", Faults), and
 so did run 26's release run. The Liberty check has no planted fault, and
 `make check-liberty-fault` shows it failing on a bad model.
 
+Each of these scripts but the floorplan check reads one sign-off level,
+named in `LEVEL` (`topk` when it is unset). Its inputs follow from the name:
+the layout in `build/LEVEL/`, the sign-off run in `build/signoff/LEVEL/`, the
+limits in `signoff/LEVEL.limits.toml`, and the RTL and register-file models
+that `signoff/LEVEL.toml` names. `make checks` runs them on the base, and
+`make checks-eco1` runs them on the layout of metal-only change 1
+(`topk_eco1`). You can run one of them on a level with, for example,
+`make check-scan-flush LEVEL=topk_eco1`. The Liberty check writes its port
+timing to `build/LEVEL/reports/`. A level other than the base keeps its other
+outputs under `build/checks/LEVEL/` and appends its IR entries to
+`runs/ir_LEVEL.rst`, so `runs/ir.rst` holds the base's figures only. The scan
+chain, clock leaf and SLVT fault builders in `tests/faults/` damage the level
+in `LEVEL` too.
+
 `make base COMMIT=...` clones a release commit into `build/base-COMMIT/`,
 runs its flow there to GDS and, with `SUMS=FILE`, fails unless the final
 database, DEF and netlist equal the checksums in the file. A metal-only fix
