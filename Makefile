@@ -414,8 +414,8 @@ SIGNOFF_CHECKS += checks
 .PHONY: checks checks-eco1 $(addprefix check-,$(CHECKS))
 
 # Level whose layout a check reads, from build/LEVEL, build/signoff/LEVEL and signoff/LEVEL.toml
-# A level other than the base writes its check outputs under build/checks/LEVEL and its
-# IR record to runs/ir_LEVEL.rst, so the base's record and folders stay as they are.
+# A level other than the base keeps the simulation and IR outputs under build/checks/LEVEL
+# and its IR record in runs/ir_LEVEL.rst, so the base's record and folders stay as they are.
 export LEVEL ?= $(DESIGN)
 
 checks:
