@@ -437,8 +437,12 @@ ci-eco1:
 # even when an earlier one fails, and the target fails if any did. The IR record
 # reads the last sign-off run, so make signoff runs them after the command.
 CHECKS := scan-flush xcheck clock-report cell-mix ir-record liberty
-SIGNOFF_CHECKS += checks
-.PHONY: checks checks-eco1 $(addprefix check-,$(CHECKS))
+SIGNOFF_CHECKS += checks-levels
+.PHONY: checks checks-eco1 checks-levels $(addprefix check-,$(CHECKS))
+
+# The base's and the change's checks side by side, each into folders of its own
+checks-levels:
+	$(MAKE) -j2 --output-sync=target checks checks-eco1
 
 # Level whose layout a check reads, from build/LEVEL, build/signoff/LEVEL and signoff/LEVEL.toml
 # A level other than the base keeps the simulation and IR outputs under build/checks/LEVEL

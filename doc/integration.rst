@@ -562,6 +562,41 @@ connects their outputs, and routes only the changed nets. The post-route
 stage keeps the wires of every other net, and sign-off's ``frozen`` item
 with the base layers kept then judges the result.
 
+Metal-only change 1
+-------------------
+
+The layout handed off with release 1.3 is release 1.2's with its first
+metal-only change ("Sawfly-TOPK plan", Metal-only change 1). The chip sees
+two differences in the ring station's register map ("Sawfly-TOPK interface",
+Register map): the ID version reads 8'h02 in place of 8'h01, and a read of an
+unused address (5 to 15) returns 0 without setting ERR_ADDR. Writes to those
+addresses still set it. Software can therefore tell the two layouts apart by
+the ID version and discover the ring by reading every address of every node.
+
+The base layers are release 1.2's, cell for cell and place for place, and so
+are the outline, the pins, the power grid and the clock tree. The LEF
+abstract is unchanged, byte for byte. The change uses five spare cells of the
+ring station's cluster and rewires 13 nets there, so these masks change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Masks
+     - Change
+   * - M1
+     - The lower enclosures of new V1 cuts only
+   * - V1, M2, V2, M3
+     - The wires of the 13 changed nets
+   * - V3, M4
+     - Short jogs of the same nets, which release 1.2's post-route router takes on M4
+   * - V4 to V9, M5 to M9, Pad
+     - Unchanged
+
+Timing at the ports changes only on the ring, by less than a picosecond on
+the arcs of ``ring_i_addr`` and ``ring_i_write``, and the Liberty models of
+the changed layout carry it.
+
 Hand-off views
 --------------
 

@@ -12,9 +12,12 @@ view.load_layer_props(layer_properties)
 view.max_hier()
 view.set_config("text-visible", "false")
 
-# Show M1 to M3 and their vias alone
+# Show M1 to M4 and their vias alone, in grey under the marks
 for node in view.each_layer():
-    node.visible = bool(re.match(r"\s*(19|20|21|30|25)\s*/\s*0\s", node.name))
+    node.visible = bool(re.match(r"\s*(19|20|21|25|30|35|40)\s*/\s*0\s", node.name))
+    if node.visible:
+        node.fill_color = 0x505050
+        node.frame_color = 0x707070
 layout = view.cellview(0).layout()
 top = layout.top_cell()
 dbu = layout.dbu
@@ -43,6 +46,7 @@ for source, name, colour in (("1001/0@1", "changed wires", 0xFFE020), ("1000/0@1
 
 # Zoom onto the change with 8 um around it
 view.set_config("background-color", "#000000")
-view.zoom_box(area.enlarged(8, 8))
+die = top.dbbox()
+view.zoom_box(area.enlarged(8, 8) & die)
 view.save_image(output, 1000, 700)
 print(f"change image: {area.width():.1f} x {area.height():.1f} um of changes, wrote {output}")
