@@ -1374,12 +1374,36 @@ RTL's.
 Masks
 ~~~~~
 
-Each changed net gets guides over its pins' bounding box on M1 to M3 only,
-and release 1.2's post-route stage routes those nets with every other wire
-kept. M1 to M3 and V1 and V2 are the layers of the short local wires that
-the ring station already uses, so the change needs nothing above them. M4 and
-up, and V3 and up, are kept, M8, M9, V7 and V8 with them. The router may take
-up a few neighbours of the changed nets in its repair, on the same layers.
+Every net that the change touches is one that the base routes on M2 and M3
+alone, and each gets guides over its pins' bounding box on M1 to M3 only.
+Release 1.2's post-route stage then routes those 13 nets with every other
+wire kept, and no neighbour is taken up (run 27d). The router follows the
+guides in its first pass, but its repair passes clear the shorts around the
+ring station's crowded M2 and M3 with short jogs on M4: nine M4 segments and
+18 V3 cuts in run 27d. The stage can't be held below M4, because with
+``ROUTING_LAYERS`` at M2 to M3 the router stops on the clock trunk's wires
+above that layer (``DRT-0415``, run 27b), and the stage is release 1.2's,
+which stays as it is. M1 changes only by the lower enclosures of the new V1
+cuts, which the frozen check counts as M1 shapes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - In the change
+   * - M1
+     - Enclosures of new V1 cuts
+   * - V1, M2, V2, M3
+     - The wires of the 13 changed nets
+   * - V3, M4
+     - Short jogs of the same nets
+   * - V4 to V9, M5 to M9
+     - Kept, with M8, M9 and the vias above M7 that carry the power grid
+
+So the change needs seven masks (M1 to M4 and V1 to V3) and keeps the other
+twelve. The first try (run 27a), which rewired four nets that had M4 wires
+in the base, changed the same seven, so choosing the nets did not save a
+mask, but it kept every base wire on M4 and above.
 
 Sign-off
 ~~~~~~~~
@@ -1391,8 +1415,10 @@ the patched RTL's synthesized netlist as ``files.synth``, ``rtl``, timing in
 every mode and corner, electrical rules, IR drop, DRC and LVS, and the
 rebuilt views. Its ``[frozen]`` table starts from release 1.2's final
 database and keeps the ports, clock tree, base layers, pins, pin order and
-outline, and every layer above M3 with its vias. Its goals hold cells added,
-removed, resized and moved at 0, and the nets rerouted at most NETS_GOAL.
+outline, and every layer from V4 up. Its goals hold cells added, removed,
+resized and moved at 0, and the nets rerouted at 13, the nets that the
+mapping changes, since the post-route stage may take up a neighbour but did
+not here.
 
 Verification
 ------------

@@ -129,23 +129,36 @@ $(ECO1_REPORTS)/cones_checked: $(ECO1)/6_final.v $(ECO1)/1_synth.v $(ECO1_REPORT
 	@echo "eco1: the changed layout differs from the base at the patched registers alone, and agrees with the patched RTL"
 	touch $@
 
-# GDS and hand-off views of the changed layout, by the base's rules in the change's folder
-# The final database and the bump feed points are the change's own, so make must
-# not try to build them from the base's stages there.
+# GDS of the changed layout, streamed as the base's is
+$(ECO1)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(ECO1)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TECH_LEF) $(CELL_LEFS) --reference-dir $(ECO1)
+
+$(ECO1)/6_final.gds: $(ECO1)/6_final.odb $(ECO1)/6_final.def $(ECO1)/klayout.lyt
+	$(call eco1_stage,6_gds,GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN) \
+	  -rd in_def=$(ECO1)/6_final.def -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$@ \
+	  -rd tech_file=$(ECO1)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
+
+$(ECO1)/views/$(DESIGN).v: $(ECO1)/6_final.v
+	@mkdir -p $(ECO1)/views
+	cp $< $@
+
+# Hand-off views of the changed layout, by the base's rules in the change's folder
+# Those views are stamped by content, so the second make rebuilds them from the
+# change's final database. Files that it would otherwise take from the base's
+# stages, or whose rules go by date, are made here and marked as given (-o).
 $(ECO1)/power_sources.toml: $(BASE_OUT)/power_sources.toml
 	cp $< $@
 
-# Spare list of the changed layout, checked against the base's
-$(ECO1)/views/$(DESIGN)_spares.tsv: $(ECO1)/6_final.odb $(BASE_OUT)/views/$(DESIGN)_spares.tsv eco/eco1/spare_list.py
-	@mkdir -p $(ECO1)/views
-	$(call eco1_stage,spare_list,INPUT_DB=$< BASE_LIST=$(BASE_OUT)/views/$(DESIGN)_spares.tsv USED=$(ECO1_REPORTS)/spares_used.rpt \
-	  OUTPUT=$@ $(OPENROAD_PYTHON) eco/eco1/spare_list.py)
+ECO1_GIVEN := 6_final.odb 6_final.def 6_final.v 6_final.gds klayout.lyt power_sources.toml \
+  views/$(DESIGN).v views/$(DESIGN)_spares.tsv
+ECO1_MADE := views/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),views/$(DESIGN)_$(corner).lib \
+  reports/final_clock_$(corner).rpt) $(foreach mode,$(VIEW_MODES),views/sdc/$(mode).sdc)
 
-eco1-views: $(ECO1_REPORTS)/cones_checked $(ECO1)/6_final.odb $(ECO1)/power_sources.toml $(ECO1)/views/$(DESIGN)_spares.tsv \
-  $(ECO1_REPORTS)/changes.tsv
-	$(MAKE) --no-print-directory OUT=$(ECO1) -o $(ECO1)/6_final.odb -o $(ECO1)/6_final.def -o $(ECO1)/6_final.v \
-	  -o $(ECO1)/power_sources.toml -o $(ECO1)/views/$(DESIGN)_spares.tsv gds views
-	$(MAKE) --no-print-directory $(ECO1_REPORTS)/change.png
+eco1-views: $(ECO1_REPORTS)/cones_checked $(addprefix $(ECO1)/,$(ECO1_GIVEN)) $(ECO1_REPORTS)/changes.tsv \
+  $(ECO1_REPORTS)/change.png
+	$(MAKE) --no-print-directory OUT=$(ECO1) $(addprefix -o $(ECO1)/,$(ECO1_GIVEN)) $(addprefix $(ECO1)/,$(ECO1_MADE))
 
 # Spare cells used and nets changed
 $(ECO1_REPORTS)/changes.tsv: $(ECO1)/6_final.odb eco/eco1/change_list.py
