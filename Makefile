@@ -437,7 +437,7 @@ ci-eco1:
 # even when an earlier one fails, and the target fails if any did. The IR record
 # reads the last sign-off run, so make signoff runs them after the command.
 CHECKS := scan-flush xcheck clock-report cell-mix ir-record liberty
-SIGNOFF_CHECKS += checks-levels
+SIGNOFF_CHECKS += checks-levels eco1-sums
 .PHONY: checks checks-eco1 checks-levels $(addprefix check-,$(CHECKS))
 
 # The base's and the change's checks side by side, each into folders of its own

@@ -3,7 +3,9 @@ Sawfly-TOPK design review
 
 The plan was reviewed before any design work (R1 to R12), and the second set
 of cases (S1 to S4) was taken up later. T1 is a change made after release 1.0
-for a timing fault that the layout showed. Each row gives the failing case, its
+for a timing fault that the layout showed. E1 to E3 come from the review of
+metal-only change 1, made on its first mapping (one spare OR2, ten nets),
+which run 27a routed. Each row gives the failing case, its
 severity, the fix now in "Sawfly-TOPK plan", and the test or run that covers
 it. Testbench runs are named by their plusargs.
 
@@ -101,3 +103,18 @@ it. Testbench runs are named by their plusargs.
      - Medium
      - Each level with children registers the match of the upper six word bits a cycle early, from the neighbouring levels' next state, in four copies, so only bit 0 of the index is compared in the stage's cycle and each hit copy selects a 16-bit slice of both entries. Four copies of the select logic (``topk_heap_select``) drive the node and sibling multiplexers, one slice each. The ports and the cycle behaviour are unchanged.
      - Every testbench run, unchanged, with mutants (29 of 30, 17 of 20 control) and coverage (99.74% of lines, 99.77% of branches) at commit ``a972ad3``; sign-off's ``rtl``, ``equiv`` and ``gatesim`` items on the final layout of run 23 (the release build)
+   * - E1
+     - The first mapping rewired four nets that release 1.2 routes partly on M4 (inverted COUNT bits 8 and 9, the frame select and the address term, 12.2 um of M4 and nine V3 cuts). The post-route stage removes a changed net's whole wire, so M4 and V3 changed whatever the new wires used, and a trial route with guides on M1 to M3 still put one net on M4. The plan claimed that the change needed nothing above M3.
+     - High
+     - The mapping now changes only nets that the base routes on M2 and M3 (five spare cells, 13 nets), so no base wire on M4 or above is removed. The router still takes nine short M4 jogs, and limiting it to M2 and M3 stops on the clock trunk (``DRT-0415``), so the plan names M1 to M4 and V1 to V3 as changed and the frozen check keeps every layer from V4 up.
+     - Sign-off's ``frozen`` item of ``topk_eco1`` (18 of 18 in run 27d), and the layer count in "Run 27: metal-only change 1"
+   * - E2
+     - The plan put the changed nets within 10 um of each other. In the first mapping inverted COUNT bit 8 spanned 12.8 um and the ERR_ADDR gate sat 18.4 um from ``count_held[8]``.
+     - Low
+     - The plan now gives the spans from the tie stage's guide report, at most 8.0 by 2.9 um in the present mapping.
+     - ``make eco1-tie``, whose log gives each changed net's guide box
+   * - E3
+     - Two comments of the first mapping script said that the count term was 1 at address 0 and that the spare OR2 took the true COUNT bit. Wired as they said, a read of COUNT = 256 at address 4 would return bit 8 as 0.
+     - Low
+     - The script wires the inverted bit, and its comments now say that the term is 0 at address 0 and name the inverted bit.
+     - An exhaustive table of the three changed next-state functions over their 24 inputs, from the cells' Liberty functions, against the patched RTL, for both mappings (no row differs); sign-off's ``equiv`` and ``rtl`` items of ``topk_eco1``

@@ -1288,9 +1288,10 @@ Three registers of the ring station differ, and nothing else:
 if that list is not the one it patches.
 
 The mapping is chosen so that every net it changes is one that the base
-routes on M2 and M3 alone, which keeps M4 and above (see Masks below). The
-cells it uses are those of the ring station's spare cluster, 1 um or less
-from the gates they feed.
+routes on M2 and M3 alone, so no base wire on M4 or above is removed (see
+Masks below). The cells it uses are those of the ring station's spare
+cluster, and each changed net's pins lie within 8.0 by 2.9 um (the tie
+stage's guide boxes, run 27d).
 
 ``bad_addr`` is an OA211 of the address terms and the frame select
 (``serve``), and it feeds the ERR_ADDR flag's next-state OA21. The same
@@ -1356,8 +1357,8 @@ added cell once it drives a net (run 27).
      - TIELO, ``spare_ring_0_high``
 
 The change moves 16 pins, ties one input off, uses five spare cells (AND2,
-OR2, AOI22 and two inverters) and changes 13 nets: the eight base nets
-above, the cluster's TIELO net, and four new ones. No base cell changes
+OR2, AOI22 and two inverters) and changes 13 nets: seven base nets, the
+cluster's TIELO net, and five new ones. No base cell changes
 function and none is left unread, so no base cell's inputs are tied off.
 ``tie.py`` checks every touched cell for that, fails on an open input
 anywhere, and fails if the nets whose pins changed are not exactly the

@@ -270,9 +270,29 @@ fast corner. A dash means the stage did not produce the figure.
      - 0
      - 11,278.5 and 222.3 of spares
      - 72,890 and 1,957 spares
+   * - 27d (metal-only change 1 on release 1.2)
+     - 4
+     - change routed, whole sign-off run of ``topk_eco1``
+     - +15.4
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 11,278.5 and 222.3 of spares
+     - 72,890 and 1,957 spares, 5 in use
+   * - 28 (release 1.2 rebuilt from an empty build, then the change)
+     - 4
+     - final of both levels
+     - +15.4
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 11,278.5 and 222.3 of spares
+     - 72,890 and 1,957 spares, 5 in use
 
 Each run has a record beside this table, named after its number
-(``r01_batch.rst`` to ``r26_release.rst``); runs 16 and 17 share
+(``r01_batch.rst`` to ``r27_eco1.rst``); runs 16 and 17 share
 ``r16_setup_margin.rst``, and runs 18 to 21 share ``r18_stage_paths.rst``.
 Runs 05, 06 and 12 made no layout, so they have no row, and run 19 was
 stopped after placement (+20.5 ps), where runs 20 and 21 took over its placed
@@ -280,8 +300,10 @@ database. The IR record is ``ir.rst``, the hand-off views are recorded in
 ``views.rst``, and ``signoff.csv`` holds the figures of the last whole
 sign-off run (run 26). Runs 24, 24a and 24b share ``r24_spares_tree.rst``,
 and run 25 was stopped at placement when run 24b replaced its candidate.
-Release 1.0 is described in ``release_1.0.rst``, release 1.1 in
-``release_1.1.rst`` and release 1.2 in ``release_1.2.rst``.
+Runs 27a to 27d and 28 share ``r27_eco1.rst``, and the change's IR entries
+are in ``ir_topk_eco1.rst``. Release 1.0 is described in ``release_1.0.rst``,
+release 1.1 in ``release_1.1.rst``, release 1.2 in ``release_1.2.rst`` and
+release 1.3 in ``release_1.3.rst``.
 
 RTL freeze
 ----------

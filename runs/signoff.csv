@@ -15,3 +15,19 @@ topk,setup_slack_ns,0.015357
 topk,synth_cells,65386
 topk,timed_endpoints,97450
 topk,wire_length_um,532320
+topk_eco1,bench_virus_rows_per_kcycle,8000
+topk_eco1,bench_virus_window_end_ns,2458.4
+topk_eco1,bench_virus_window_start_ns,1515.4
+topk_eco1,cell_area_um2,11500.8
+topk_eco1,core_area_um2,24636.7
+topk_eco1,die_area_um2,26041
+topk_eco1,excepted_endpoints,612
+topk_eco1,exceptions,16
+topk_eco1,hold_slack_ns,0.008264
+topk_eco1,max_delays_ns,35.943
+topk_eco1,period_ns,0.943
+topk_eco1,power_mw,101.277
+topk_eco1,setup_slack_ns,0.015357
+topk_eco1,synth_cells,65707
+topk_eco1,timed_endpoints,97450
+topk_eco1,wire_length_um,532364

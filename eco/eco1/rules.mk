@@ -171,6 +171,13 @@ $(ECO1_REPORTS)/change.png: $(ECO1)/6_final.gds $(ECO1_REPORTS)/changes.tsv eco/
 	$(call eco1_stage,change_image,klayout -zz -rd gds=$(ECO1)/6_final.gds -rd shapes=$(ECO1_REPORTS)/change_shapes.tsv \
 	  -rd layer_properties=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd output=$@ -r eco/eco1/change_image.py)
 
+# Compare the changed layout with release 1.3's checksums
+.PHONY: eco1-sums
+eco1-sums: $(ECO1)/6_final.odb
+	cd $(ECO1) && md5sum 6_final.odb 6_final.def 6_final.v > final.md5
+	@if grep -v '^#' runs/release_1.3.md5 | diff - $(ECO1)/final.md5; then echo "eco1: the changed layout equals release 1.3 bit for bit"; \
+	else echo "eco1: the changed layout differs from runs/release_1.3.md5"; exit 1; fi
+
 # Copy the changed layout's LEF, Liberty models, spare list and change list into
 # the repository, where sign-off compares them with a fresh build
 .PHONY: eco1-update-views

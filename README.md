@@ -13,51 +13,23 @@ memory BIST and an IEEE 1149.1 test access port.
 
 ![GDS of runs 24b and 26, with the 103 spare cell clusters marked in red](runs/spares.png)
 
-The design is **signed off** by the `signoff` command. Release 1.2 is commit
-`2d0a34a`. Run 26, `make signoff` from a clean checkout of that commit, built
-the block from RTL to GDS and the hand-off views, ended its sign-off run in
-the modes `func`, `shift` and `mbist` at SS, TT and FF with SIGNOFF PASS, and
-ran every project check with success, so `make signoff` exited 0.
-`signoff run signoff/topk.toml --release` on the same build also gave
-SIGNOFF PASS, with the locked testbench and limits compared (lock passed).
-Setup is met by 15.4 ps at SS and hold by 8.3 ps at FF. The release notes
-are in `runs/release_1.2.rst`.
+The hand-off is release 1.3, release 1.2's layout with its first metal-only
+change. The change moves the ring station's ID version to 8'h02 and lets a
+read of an unused ring address (5 to 15) return 0 without setting ERR_ADDR
+(`doc/interface.rst`, Register map). It is made on release 1.2's final
+database with five spare cells of the ring station's cluster and 13 rewired
+nets, and signed off as its own level, `topk_eco1`, beside the base `topk`.
+The base layers, pins, outline, clock tree and LEF abstract are release
+1.2's, and the masks that change are M1 to M4 and V1 to V3
+(`doc/integration.rst`, Metal-only change 1). Release 1.3 is described in
+`runs/release_1.3.rst`, and the change's runs in `runs/r27_eco1.rst`.
 
-Release 1.2 prepares the block for a metal-only fix. It holds 103 clusters
-of spare cells (1,957 cells, 2% of the cell area) in the base layers, listed
-in `views/topk_spares.tsv`, and its post-route stage routes only the nets
-that its repair changed, so 71,564 of 74,178 nets keep their wires from
-detailed routing. Run 26, a clean build of the release commit, gave a final
-database, DEF and netlist equal bit for bit to run 24b's, and `make base
-COMMIT=...` rebuilds them in a folder of its own and compares them with
-`runs/release_1.2.md5`, as the start of such a fix (no run of that target
-has finished yet).
-The heap's stage logic has clock branches of its own, hold delays go on the
-short branch of a setup-critical register, and each scan chain starts near
-its scan input. The die grew to 197.64 x 131.76 um for the spare cells, and
-the bump rows moved up by 1 um (`doc/integration.rst`, Bump grid).
-
-Releases 1.0 (commit `4830863`, `runs/release_1.0.rst`) and 1.1 (commit
-`2ab0311`, `runs/release_1.1.rst`) stay in the history with their own
-flows. They were not rebuilt for this release.
-
-One item stays open in `signoff/pending`, a row of the project's own that no
-sign-off item reads: the locked register-file power of 2.0 mW is added by
-sign-off to each register file's own Liberty power, so the virus power reads
-about 101 mW where the requirements give about 42 mW; the IR drop passes at
-the higher figure.
-
-Weaknesses that are not sign-off misses: the post-route router also took up
-83 neighbours of the nets it routed, so a metal-only fix must expect a few
-more changed wires than the nets it changes; the VSS drop rose to 2.21%
-against 2.4%, at a buffer of the heap's new clock branches; with the bumps shifted by
-half a pitch, the VSS drop is estimated above 2.4%, so the block must sit on
-the bump grid as `doc/integration.rst` gives; the spare flip-flops are not
-on a scan chain; and the cell count stays above the 50,000-cell estimate.
-
-The RTL is unchanged since release 1.1 (commits `6fe738d` and `a972ad3`
-after the release 1.0 freeze at `c5819ee`, finding T1 of
-`doc/design_review.rst`). The testbench, locked, passes unchanged.
+Release 1.2 (commit `2d0a34a`) stays buildable as the base: `rtl/`, `tb/`,
+the constraints and the flow are its own, and `make` rebuilds its final
+database, which the change's first stage compares with
+`runs/release_1.2.md5`. The change's RTL, testbench and model edits are
+patches in `eco/eco1/`, applied to a copy in the build folder, and its stages
+are the scripts beside them (`doc/plan.rst`, Metal-only change 1).
 
 ## Targets and results
 
@@ -138,11 +110,16 @@ sign-off run beside it.
 | Sources | `signoff run signoff/topk.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci` | The locked limits are unchanged, `design.json` matches the RTL, all eleven testbench runs pass, the testbench catches enough mutants, and coverage reaches 90% of lines and branches |
 | Flow | `make gpl-check place` | Synthesis through global placement with no unconstrained endpoint, unmatched constraint, illegal macro or unconnected supply, then scan stitching, repair and detailed placement |
 | Constraints | `signoff run signoff/topk.toml --early build/topk/3_place.odb` | The SDC of every mode meets the specification's clocks, port budgets, drivers and loads, and every exception has its reason |
+| Metal-only change 1 | `make eco1-synth`, then `signoff run signoff/topk_eco1.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci-eco1` and `--early build/topk_eco1/1_synth.v` | The patched RTL, testbench and model apply, the patched testbench's twelve runs pass with enough mutants caught and coverage, and the SDC holds for the patched RTL's synthesized netlist. These run beside the base's placement |
 | Floorplan | `make floorplan-check` | Utilization, the 3:2 outline, macro keep-outs and orientation, pin sides, signal layers up to M7, and the scan chains |
 
 `make signoff` rebuilds the design from a clean checkout to GDS and the
-hand-off views, runs `signoff run signoff/topk.toml --record` (which writes
-`runs/signoff.csv`), and then the project's own checks: the floorplan and
+hand-off views, builds metal-only change 1 on that database with its own
+views, runs `signoff run signoff/topk.toml` and `signoff run
+signoff/topk_eco1.toml` side by side (each judged against its figures in
+`runs/signoff.csv`, and each must end with SIGNOFF PASS), checks that the
+changed layout equals `runs/release_1.3.md5`, and then runs the project's
+own checks on both levels: the floorplan and
 scan check, the scan flush through every chain, the four-state reset check,
 the clock report at each corner and mode, the SLVT share and final
 utilization, the IR record, and the Liberty models against the layout's own
