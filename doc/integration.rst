@@ -593,9 +593,13 @@ ring station's cluster and rewires 13 nets there, so these masks change:
    * - V4 to V9, M5 to M9, Pad
      - Unchanged
 
-Timing at the ports changes only on the ring, by less than a picosecond on
-the arcs of ``ring_i_addr`` and ``ring_i_write``, and the Liberty models of
-the changed layout carry it.
+Timing at the ports changes only on the ring. The arcs of the ring inputs
+whose paths now pass the spare gates (``ring_i_addr``, ``ring_i_write``,
+``ring_i_valid``, ``ring_i_node`` and ``ring_id``) grow by up to 14.1 ps at SS
+and 7.7 ps at FF, the most on ``ring_i_addr[2]``, against the 2.5 ns ring
+budget. The other ring arcs and a few scan pins' arcs move by less than
+1 ps, and no arc of the streams or the TAP moves. The Liberty models of the changed layout carry these
+figures (run 27d).
 
 Hand-off views
 --------------
