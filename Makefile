@@ -383,10 +383,14 @@ floorplan-check: $(OUT)/3_place.odb
 # figures committed in runs/signoff.csv, and each must end with SIGNOFF PASS.
 # make record renews those figures one level after the other.
 LEVELS := $(DESIGN) $(DESIGN)_eco1
-.PHONY: record $(addprefix signoff-,$(LEVELS)) $(addprefix record-,$(LEVELS))
+.PHONY: record signoff-build $(addprefix signoff-,$(LEVELS)) $(addprefix record-,$(LEVELS))
 
 signoff:
 	$(MAKE) clean
+	$(MAKE) signoff-build
+
+# Everything that make signoff does after it empties the build folders
+signoff-build:
 	$(MAKE) gds views eco1-views
 	@status=0; \
 	$(MAKE) -j2 --output-sync=target $(addprefix signoff-,$(LEVELS)) || status=1; \

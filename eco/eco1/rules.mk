@@ -144,6 +144,12 @@ $(ECO1)/views/$(DESIGN).v: $(ECO1)/6_final.v
 	@mkdir -p $(ECO1)/views
 	cp $< $@
 
+# Spare list of the changed layout, checked against the base's
+$(ECO1)/views/$(DESIGN)_spares.tsv: $(ECO1)/6_final.odb $(BASE_OUT)/views/$(DESIGN)_spares.tsv eco/eco1/spare_list.py
+	@mkdir -p $(ECO1)/views
+	$(call eco1_stage,spare_list,INPUT_DB=$< BASE_LIST=$(BASE_OUT)/views/$(DESIGN)_spares.tsv \
+	  USED=$(ECO1_REPORTS)/spares_used.rpt OUTPUT=$@ $(OPENROAD_PYTHON) eco/eco1/spare_list.py)
+
 # Hand-off views of the changed layout, by the base's rules in the change's folder
 # Those views are stamped by content, so the second make rebuilds them from the
 # change's final database. Files that it would otherwise take from the base's
