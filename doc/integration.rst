@@ -9,8 +9,11 @@ its LEF abstract, feed it from the chip's bump grid and time it from its
 Liberty views. What is seen at the ports and registers is specified in
 "Sawfly-TOPK interface".
 
-The figures in this guide come from run 26 ("Run 26: release 1.2 build"),
-``make signoff`` from a clean checkout of release 1.2, commit ``2d0a34a``.
+The block is handed off as release 1.3, release 1.2's layout with metal-only
+change 1 (see Metal-only change 1 below). The figures in this guide come from
+run 26 ("Run 26: release 1.2 build"), ``make signoff`` from a clean checkout
+of release 1.2, commit ``2d0a34a``. Run 29 signed off both levels of release
+1.3 with the same setup, hold, power and IR figures ("Release 1.3").
 Each table names its source. Run 26 passed every sign-off item and every
 check of the project's own, and the item that remains open is listed under
 Status.
@@ -604,8 +607,12 @@ figures (run 27d).
 Hand-off views
 --------------
 
-``make views`` writes the views of the final layout into
-``build/topk/views/``.
+``make views`` writes the views of release 1.2's final layout into
+``build/topk/views/``, and ``make eco1-views`` writes the same files for the
+changed layout of release 1.3, the one handed off, into
+``build/topk_eco1/views/``. "Release 1.3", Hand-off views, gives their sizes
+and SHA-256 sums, and ``views/eco1/`` holds the committed LEF, Liberty
+models and spare list of the changed layout.
 
 .. list-table::
    :header-rows: 1

@@ -290,6 +290,16 @@ fast corner. A dash means the stage did not produce the figure.
      - 0
      - 11,278.5 and 222.3 of spares
      - 72,890 and 1,957 spares, 5 in use
+   * - 29 (release 1.3, make signoff and signoff-build, both levels)
+     - 4
+     - final of both levels, whole sign-off runs and release runs
+     - +15.4
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 11,278.5 and 222.3 of spares
+     - 72,890 and 1,957 spares, 5 in use
 
 Each run has a record beside this table, named after its number
 (``r01_batch.rst`` to ``r27_eco1.rst``); runs 16 and 17 share
@@ -300,8 +310,9 @@ database. The IR record is ``ir.rst``, the hand-off views are recorded in
 ``views.rst``, and ``signoff.csv`` holds the figures of the last whole
 sign-off run (run 26). Runs 24, 24a and 24b share ``r24_spares_tree.rst``,
 and run 25 was stopped at placement when run 24b replaced its candidate.
-Runs 27a to 27d and 28 share ``r27_eco1.rst``, and the change's IR entries
-are in ``ir_topk_eco1.rst``. Release 1.0 is described in ``release_1.0.rst``,
+Runs 27a to 27d and 28 share ``r27_eco1.rst``, run 29 is recorded in
+``release_1.3.rst``, and the change's IR entries are in ``ir_topk_eco1.rst``.
+Run 29's WNS and hold are sign-off's, at SS and FF. Release 1.0 is described in ``release_1.0.rst``,
 release 1.1 in ``release_1.1.rst``, release 1.2 in ``release_1.2.rst`` and
 release 1.3 in ``release_1.3.rst``.
 

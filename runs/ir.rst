@@ -678,3 +678,99 @@ Power by group, from the sign-off run's instances (the register files with their
      - 389,509
      - 0.00
      - 0.0
+
+6_final.odb, sign-off run of 2026-12-26 21:51 UTC, commit 83011b5
+-----------------------------------------------------------------
+
+The power is the sign-off run's (101.28 mW at 0.7 V, SRAMs included). The estimates are OpenROAD's analyze_power_grid with the platform's layer resistances, fed at 16 um squares under the pads, and are not sign-off figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Source
+     - Worst drop (mV)
+     - Share of supply (%)
+     - Share at 1.25 x (%)
+     - Instance
+     - Location (um)
+   * - VDD
+     - sign-off
+     - 12.70
+     - 1.821
+     - 2.276
+     - ``heap.narrow[5].macro[1].regfile.macro``
+     - (98.026, 104.544)
+   * - VSS
+     - sign-off
+     - 15.50
+     - 2.209
+     - 2.762
+     - ``clock_htree_se_heap_2``
+     - (155.844, 29.16)
+   * - VDD
+     - estimate, design bumps
+     - 11.47
+     - 1.639
+     - 2.049
+     - ``heap.narrow[5].macro[1].regfile.macro``
+     - (98.026, 104.544)
+   * - VSS
+     - estimate, design bumps
+     - 14.07
+     - 2.010
+     - 2.513
+     - ``clock_sram_1``
+     - (155.574, 34.02)
+   * - VDD
+     - estimate, bumps shifted 25 um in x and y
+     - 13.95
+     - 1.993
+     - 2.491
+     - ``clock_sram_1``
+     - (155.574, 33.75)
+   * - VSS
+     - estimate, bumps shifted 25 um in x and y
+     - 21.48
+     - 3.068
+     - 3.835
+     - ``clock_sram_1``
+     - (155.574, 34.02)
+
+Power by group, from the sign-off run's instances (the register files with their added figure):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Instances
+     - Power (mW)
+     - Share (%)
+   * - register files
+     - 10
+     - 78.69
+     - 77.7
+   * - clock tree and gates
+     - 2,214
+     - 9.25
+     - 9.1
+   * - registers
+     - 15,761
+     - 8.85
+     - 8.7
+   * - logic
+     - 46,794
+     - 2.49
+     - 2.5
+   * - repair buffers
+     - 5,000
+     - 1.71
+     - 1.7
+   * - hold buffers
+     - 5,078
+     - 0.29
+     - 0.3
+   * - fill and taps
+     - 389,509
+     - 0.00
+     - 0.0

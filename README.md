@@ -13,6 +13,16 @@ memory BIST and an IEEE 1149.1 test access port.
 
 ![GDS of runs 24b and 26, with the 103 spare cell clusters marked in red](runs/spares.png)
 
+![The ring station's area in run 29's changed layout, M1 to M4 in grey, the changed wires in yellow and the used spare cells in red](runs/eco1_change.png)
+
+Both levels are **signed off** by the `signoff` command: the base `topk`
+(release 1.2's layout) and the change `topk_eco1` each ended run 29's
+sign-off run, and its `--release` run, with SIGNOFF PASS, and the project's
+checks passed on both. Run 29 began as `make signoff` in a fresh clone and
+was finished with `make signoff-build` in the same build folder after a
+missing make rule stopped it, so no single `make signoff` of the release
+commit from an empty folder has run (`runs/release_1.3.rst`).
+
 The hand-off is release 1.3, release 1.2's layout with its first metal-only
 change. The change moves the ring station's ID version to 8'h02 and lets a
 read of an unused ring address (5 to 15) return 0 without setting ERR_ADDR
@@ -39,24 +49,28 @@ so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| `core_clk` setup at SS 0.63 V 100 C, 5% OCV | 943 ps, slack 0 or more (15 ps aimed at) | +15.4 ps (sign-off) | 26 |
-| Hold at SS, TT and FF | slack 0 or more (6 ps kept for the chip top) | +8.3 ps at FF (sign-off) | 26 |
+| `core_clk` setup at SS 0.63 V 100 C, 5% OCV | 943 ps, slack 0 or more (15 ps aimed at) | +15.4 ps (sign-off, both levels) | 29 |
+| Hold at SS, TT and FF | slack 0 or more (6 ps kept for the chip top) | +8.3 ps at FF (sign-off, both levels) | 29 |
 | Clock skew, register-file clock pins included | 80 ps or less | 70.4 ps at SS (clock report) | 26 |
 | Clock insertion delay | 350 ps or less | 322.3 ps at SS to the latest clock pin (clock report) | 26 |
 | Port registers from the mean arrival | 30 ps (sign-off bar 47.15 ps) | 22.9 ps at SS (sign-off) | 26 |
 | Clock pin slew at TT | 60 ps (sign-off) | 53.3 ps | 26 |
 | Signal slew and capacitance | 0.32 ns, 23.04 fF (sign-off) | 0.279 ns at SS, 18.3 fF at FF (sign-off) | 26 |
 | SLVT share of cells | 32% or less | 13.8% (cell mix) | 26 |
-| Static IR drop per rail, 1.25 x virus power | 3% (2.4% at 1.0 x) | 1.82% VDD, 2.21% VSS at 1.0 x, 101.3 mW (sign-off) | 26 |
+| Static IR drop per rail, 1.25 x virus power | 3% (2.4% at 1.0 x) | 1.82% VDD, 2.21% VSS at 1.0 x, 101.3 mW (sign-off, both levels) | 29 |
 | Outline | 26,500 um2 or less, 3:2 | 26,041.0 um2, 197.64 x 131.76 um | 26 |
 | Utilization, spare cells included | 54% | 53.8% | 26 |
 | Spare cells | about 2% of the cell area, every region | 103 clusters, 1,957 cells, 222.3 um2; every register within 26.2 um (Manhattan) of a cluster centre | 24b, 26 |
 | Nets kept by the post-route stage | every net that the repair did not change | 71,564 of 74,178; 2,531 routed, 83 neighbours also taken up by the router | 24b, 26 |
 | Ingress throughput, virus workload | 8,000 rows in 1,000 cycles | 8,000 (testbench) | 26 |
 | Placed cells | about 50,000 | 65,581 and 1,957 spares at placement, 72,890 and 1,957 spares in the final layout | 24b, 26 |
-| DRC, LVS, routing | clean | clean | 26 |
+| DRC, LVS, routing | clean | clean, both levels | 29 |
 | Liberty models against the layout | 2 ps or 2% | no arc apart, of 3,748 at each corner (Liberty check) | 26 |
-| Mutants, coverage | 26 of 30, 14 of 20; 90% | 29 of 30, 17 of 20; 99.7% lines, 99.8% branches | 26 |
+| Mutants, coverage | 26 of 30, 14 of 20; 90% | 29 of 30, 17 of 20; 99.7% lines, 99.8% branches, both levels | 29 |
+| Metal-only change 1: cells added, removed, resized, moved | 0 | 0, 0, 0, 0 (sign-off frozen) | 29 |
+| Metal-only change 1: nets rerouted | 13, the nets it changes | 13, no neighbour (sign-off frozen) | 29 |
+| Metal-only change 1: layers kept | M8, M9 and the vias above M7 at least | V4 to V9, M5 to M9 and Pad (sign-off frozen) | 29 |
+| Metal-only change 1: spare cells | ring station's cluster first | 5 of `spare_ring_0`: AND2, OR2, AOI22, 2 inverters | 27d, 29 |
 
 `BATCH` is 4. The first synthesis gave 64,698 cells at 4, 75,716 at 8 and
 108,703 at 16, so 4 is the size nearest the 50,000-cell estimate, and even
@@ -81,6 +95,8 @@ in `runs/ir.rst` for each run, and not a sign-off figure.
 | [doc/plan.rst](doc/plan.rst) | The specification: heap algorithm, pipeline, clocking, modes, floorplan, clock tree and budgets |
 | [doc/integration.rst](doc/integration.rst) | Outline, pins, layers, bump alignment, power, clock insertion, port budgets, resets, test access and hand-off views for the chip |
 | [doc/design_review.rst](doc/design_review.rst) | Review findings, their fixes and the tests that cover them |
+| [runs/release_1.3.rst](runs/release_1.3.rst) | Release 1.3: metal-only change 1, the commit, the views and their checksums, open items |
+| [runs/r27_eco1.rst](runs/r27_eco1.rst) | The change's mapping and routing tries, its tests in both directions and its first sign-off run |
 | [runs/release_1.2.rst](runs/release_1.2.rst) | Release 1.2: the commit, the views and their checksums, open items |
 | [runs/release_1.1.rst](runs/release_1.1.rst) | Release 1.1: the commit, the views and their checksums, open items |
 | [runs/release_1.0.rst](runs/release_1.0.rst) | Release 1.0: the commit, the views and their checksums, open items |
@@ -101,8 +117,8 @@ The project needs these installed tools, used where they lie:
 
 `make ci` runs what CI runs, from the repository root with the installed
 tools. `.ci/run` installs the packages it uses and then calls it. It stops at
-the first failure. It passed in 1,219 s (about 20 minutes) in a fresh clone
-of commit `2d0a34a` with an empty HOME, at the flow's six threads, with a
+the first failure. It passed in 1,095 s (about 18 minutes) in a fresh clone
+of commit `0e6187b` with an empty HOME, at the flow's six threads, with a
 sign-off run beside it.
 
 | Step | Command | What it shows |
