@@ -13,8 +13,6 @@ memory BIST and an IEEE 1149.1 test access port.
 
 ![GDS of runs 24b and 26, with the 103 spare cell clusters marked in red](runs/spares.png)
 
-![The ring station's area in run 29's changed layout, M1 to M4 in grey, the changed wires in yellow and the used spare cells in red](runs/eco1_change.png)
-
 Both levels are **signed off** by the `signoff` command: the base `topk`
 (release 1.2's layout) and the change `topk_eco1` each ended run 29's
 sign-off run, and its `--release` run, with SIGNOFF PASS, and the project's
@@ -31,7 +29,9 @@ database with five spare cells of the ring station's cluster and 13 rewired
 nets, and signed off as its own level, `topk_eco1`, beside the base `topk`.
 The base layers, pins, outline, clock tree and LEF abstract are release
 1.2's, and the masks that change are M1 to M4 and V1 to V3
-(`doc/integration.rst`, Metal-only change 1). Release 1.3 is described in
+(`doc/integration.rst`, Metal-only change 1). `runs/eco1_change.png` shows
+the ring station's area of run 29's changed layout with the changed wires
+and the used spare cells marked. Release 1.3 is described in
 `runs/release_1.3.rst`, and the change's runs in `runs/r27_eco1.rst`.
 
 Release 1.2 (commit `2d0a34a`) stays buildable as the base: `rtl/`, `tb/`,
