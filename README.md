@@ -41,6 +41,29 @@ database, which the change's first stage compares with
 patches in `eco/eco1/`, applied to a copy in the build folder, and its stages
 are the scripts beside them (`doc/plan.rst`, Metal-only change 1).
 
+One item stays open in `signoff/pending`, a row of the project's own that no
+sign-off item reads: the locked register-file power of 2.0 mW is added by
+sign-off to each register file's own Liberty power, so the virus power reads
+about 101 mW where the requirements give about 42 mW. The IR drop passes at
+the higher figure.
+
+Weaknesses that are not sign-off misses:
+
+- The change needs M4 and V3 for nine short jogs that release 1.2's
+  post-route router takes, and that stage can't be held to M3 (it stops on
+  the clock trunk, `DRT-0415`).
+- The spare TIEHI and TIELO cells have no connection in the base, and
+  sign-off's frozen netlist comparison counts one as an added cell once it
+  drives a net (run 27c). The change takes its high tie from a spare
+  inverter instead, and a later change must do the same.
+- No single `make signoff` of the release commit from an empty build folder
+  has run, as above, and the patched model's tests are run by hand.
+- The VSS drop is 2.21% against 2.4%, and with the bumps shifted by half a
+  pitch it is estimated above 2.4%, so the block must sit on the bump grid
+  as `doc/integration.rst` gives.
+- The spare flip-flops are not on a scan chain, and the cell count stays
+  above the 50,000-cell estimate.
+
 ## Targets and results
 
 Measured figures name the run record in `runs/` that gave them. Figures of
