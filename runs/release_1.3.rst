@@ -26,7 +26,15 @@ equals ``runs/release_1.3.md5``, which runs 27d and 28 gave too.
 
    SIGNOFF PASS topk: 31 passed; not applicable: frozen, antenna, levels
    SIGNOFF PASS topk_eco1: 31 passed; not applicable: antenna, levels, faults
-   RELEASE_LINES
+   SIGNOFF PASS topk: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS topk_eco1: 31 passed; not applicable: antenna, levels, faults
+
+The first two lines end the sign-off runs of ``make signoff-build``, each
+judged against its figures in ``runs/signoff.csv`` (record passed). The last
+two end ``signoff run signoff/LEVEL.toml --release -j 6`` on the same build,
+each with its own output folder: 2,130 s for ``topk`` (lock 3 of 3, rebuilt
+5 of 5, faults 7 of 7, record 18 of 18) and 1,754 s for ``topk_eco1`` (lock 3
+of 3, rebuilt 5 of 5, frozen 18 of 18, goals 7 of 7, record 18 of 18).
 
 ``make signoff-build`` exited 0 after 3,212 s: both sign-off runs ended
 with SIGNOFF PASS, and every project check passed on both levels (scan

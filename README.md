@@ -140,9 +140,9 @@ The project needs these installed tools, used where they lie:
 
 `make ci` runs what CI runs, from the repository root with the installed
 tools. `.ci/run` installs the packages it uses and then calls it. It stops at
-the first failure. It passed in 1,095 s (about 18 minutes) in a fresh clone
-of commit `0e6187b` with an empty HOME, at the flow's six threads, with a
-sign-off run beside it.
+the first failure. It passed in 1,095 s in a fresh clone of commit `0e6187b`
+and in 1,369 s in one of `35986bb`, each with an empty HOME, at the flow's
+six threads, with sign-off runs beside it.
 
 | Step | Command | What it shows |
 |---|---|---|
