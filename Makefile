@@ -325,15 +325,17 @@ $(MODEL_SDC): $(wildcard constraints/*.sdc constraints/*/*.sdc)
 
 # Liberty model and SPEF, each corner in a session of its own
 # With both corners loaded, the fast model would get the slow clock-to-output.
+# The model writer's order of a pin's timing groups changes from session to session
+# (run 36), so flow/lib_order.py puts them in a fixed order after it.
 $(STAMPS)/views_%: $(OUT)/6_final.odb $(MODEL_SDC) FORCE
-	@$(STAMP) $@ $(OUT)/6_final.odb $(MODEL_SDC_FILES) flow/views.tcl flow/load.tcl \
+	@$(STAMP) $@ $(OUT)/6_final.odb $(MODEL_SDC_FILES) flow/views.tcl flow/load.tcl flow/lib_order.py \
 	  $(TOOL_VERSIONS) =$* "=$(SLOW_LIBS)" "=$(FAST_LIBS)" "=$(DONT_USE)"
 
 # The SPEF is written first in the same session, so it is listed as a product of the model.
 $(VIEWS)/$(DESIGN)_%.lib: $(STAMPS)/views_%
 	@mkdir -p $(VIEWS)
 	$(call run_stage,views_$*,INPUT_DB=$(OUT)/6_final.odb CORNERS=$* VIEW_SDC=$(MODEL_SDC) \
-	  OUTPUT_SPEF=$(VIEWS)/$(DESIGN)_$*.spef OUTPUT_LIB=$@ $(OPENROAD) flow/views.tcl)
+	  OUTPUT_SPEF=$(VIEWS)/$(DESIGN)_$*.spef OUTPUT_LIB=$@ $(OPENROAD) flow/views.tcl && python3 flow/lib_order.py $@)
 
 $(VIEWS)/$(DESIGN)_%.spef: $(VIEWS)/$(DESIGN)_%.lib ;
 
@@ -460,6 +462,7 @@ ci:
 	signoff run signoff/topk.toml --early $(OUT)/3_place.odb -j $(THREADS)
 	@echo "== floorplan and scan targets"
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(OUT)/3_place.odb
+	$(MAKE) check-lib-order check-lib-order-fault
 
 ci-place:
 	$(MAKE) gpl-check place
@@ -552,6 +555,28 @@ ir-estimate:
 	@echo "== IR estimate of $(IR_DB)"
 	python3 scripts/ir_estimate.py --database $(IR_DB) --reference $(IR_REFERENCE) --scale $(IR_SCALE) \
 	  $(if $(IR_OFFSET_VDD),--offset-vdd $(IR_OFFSET_VDD)) $(if $(IR_OFFSET_VSS),--offset-vss $(IR_OFFSET_VSS))
+
+# Order of the timing groups in the committed Liberty models, and the same check on a
+# copy of one with a pin's two timing groups swapped, which it must fail; the reordered
+# copy must then equal the committed model byte for byte.
+COMMITTED_LIBS := $(wildcard views/$(DESIGN)_*.lib views/eco1/$(DESIGN)_*.lib views/fast/$(DESIGN)_*.lib)
+.PHONY: check-lib-order check-lib-order-fault
+check-lib-order:
+	@echo "== order of the timing groups in the committed Liberty models"
+	@test -n "$(COMMITTED_LIBS)" || { echo "lib order: FAIL no committed Liberty model found"; exit 1; }
+	python3 flow/lib_order.py --check $(COMMITTED_LIBS)
+
+check-lib-order-fault:
+	@echo "== order check on a model with tap_trst_n's two timing groups swapped"
+	@mkdir -p $(REPORTS)/lib_order
+	@python3 scripts/lib_swap.py --pin tap_trst_n views/fast/$(DESIGN)_slow.lib $(REPORTS)/lib_order/swapped.lib
+	@python3 flow/lib_order.py --check $(REPORTS)/lib_order/swapped.lib > $(REPORTS)/lib_order/check.txt; status=$$?; \
+	cat $(REPORTS)/lib_order/check.txt; \
+	if [ $$status -eq 1 ] && grep -q '^lib order: FAIL .*: 1 pins out of the fixed order' $(REPORTS)/lib_order/check.txt; then \
+	  echo "lib order fault: caught"; else echo "lib order fault: not caught"; exit 1; fi
+	python3 flow/lib_order.py $(REPORTS)/lib_order/swapped.lib
+	cmp $(REPORTS)/lib_order/swapped.lib views/fast/$(DESIGN)_slow.lib
+	@echo "lib order fault: the reordered copy equals the committed model"
 
 # Run the Liberty check on a model with one arc moved by 20 ps, and expect it to fail on that arc
 check-liberty-fault:
