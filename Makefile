@@ -406,11 +406,17 @@ SIGNOFF_CHECKS ?= floorplan-check
 floorplan-check: $(OUT)/3_place.odb
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $<
 
-# The base, the change and the 1.12 GHz grade are signed off side by side, each
-# judged against the figures committed in runs/signoff.csv, and each must end with
-# SIGNOFF PASS. make record renews those figures one level after the other.
+# The base, the change and the 1.12 GHz grade are signed off two at a time, each
+# judged against the figures committed in runs/signoff.csv and by the release bars
+# (--release: lock, and no open item), and each must end with SIGNOFF PASS. make
+# record renews those figures one level after the other.
+# Run 36 signed off all three side by side on 5 cores each, and the memory in use
+# reached 44.7 GB of 47 GB (20 s samples); each run held about 8 GB and each of its
+# timing sessions about 1.8 GB. Two at a time on 7 cores each stay under 41 GB.
 LEVELS := $(DESIGN) $(DESIGN)_eco1 $(DESIGN)_fast
-SIGNOFF_THREADS := 5
+SIGNOFF_JOBS := 2
+SIGNOFF_THREADS := 7
+SIGNOFF_FLAGS := --release
 .PHONY: record signoff-build released-views $(addprefix signoff-,$(LEVELS)) $(addprefix record-,$(LEVELS))
 
 signoff:
@@ -422,7 +428,7 @@ signoff:
 signoff-build:
 	$(MAKE) -j2 --output-sync=target released-views fast-views
 	@status=0; \
-	$(MAKE) -j3 --output-sync=target $(addprefix signoff-,$(LEVELS)) || status=1; \
+	$(MAKE) -j$(SIGNOFF_JOBS) --output-sync=target $(addprefix signoff-,$(LEVELS)) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
@@ -430,7 +436,7 @@ released-views:
 	$(MAKE) gds views eco1-views
 
 $(addprefix signoff-,$(LEVELS)): signoff-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) | tee build/signoff-$*.log
+	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) | tee build/signoff-$*.log
 	@tail -1 build/signoff-$*.log | grep -q '^SIGNOFF PASS' || { echo "signoff: $* did not pass"; exit 1; }
 
 record: $(addprefix record-,$(LEVELS))
