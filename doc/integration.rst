@@ -640,7 +640,12 @@ models and spare list of the changed layout.
 Each Liberty model is written in an OpenROAD session of its own, from the
 final layout, its extracted parasitics and the functional SDC with the
 driving cells removed. A driving cell on the clock pin would otherwise be
-counted into every arc of the model.
+counted into every arc of the model. The model writer's order of a pin's
+timing groups is not fixed by its inputs: in run 36 it wrote ``tap_trst_n``'s
+``setup_rising`` and ``setup_falling`` groups the other way round in five of
+six models, with the same values. From release 1.4 on, ``flow/lib_order.py``
+puts each pin's groups in a fixed order after the writer, which leaves the
+committed models byte for byte as they were ("Release 1.4").
 
 The LEF abstract, the two Liberty models and the spare list that go with
 this guide were built from run 24b's final layout, and run 26 rebuilt them

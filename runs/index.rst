@@ -360,6 +360,26 @@ fast corner. A dash means the stage did not produce the figure.
      - 0
      - 11,444.3 and 226.6 of spares
      - 74,019 and 1,995 spares
+   * - 36 (release 1.4's first release run, ``make signoff`` of ``24e4d86`` from an empty build)
+     - 4
+     - final of all three levels, equal to runs 29 and 35; sign-off failed on the Liberty models' group order
+     - +15.4 and +14.2
+     - 0
+     - +8.3 and +7.6
+     - 0
+     - 0
+     - 11,278.5 and 11,444.3 (topk, topk_fast), and 222.3 and 226.6 of spares
+     - 72,890 and 74,019, and 1,957 and 1,995 spares
+   * - 37 (views and ``--release`` sign-off of run 36's layouts at ``1bbfb60``)
+     - 4
+     - views remade, ``--release`` sign-off PASS on all three levels, every check passed
+     - +15.4 and +14.2
+     - 0
+     - +8.3 and +7.6
+     - 0
+     - 0
+     - 11,278.5 and 11,444.3 (topk, topk_fast), and 222.3 and 226.6 of spares
+     - 72,890 and 74,019, and 1,957 and 1,995 spares
 
 Each run has a record beside this table, named after its number
 (``r01_batch.rst`` to ``r27_eco1.rst``); runs 16 and 17 share
@@ -374,9 +394,12 @@ Runs 27a to 27d and 28 share ``r27_eco1.rst``, run 29 is recorded in
 ``release_1.3.rst``, and the change's IR entries are in ``ir_topk_eco1.rst``.
 Run 29's WNS and hold are sign-off's, at SS and FF. Runs 30 to 35 share
 ``r30_fast_grade.rst``, the 1.12 GHz grade's IR entries are in
-``ir_topk_fast.rst``, and run 35's WNS and hold are sign-off's. Release 1.0 is described in ``release_1.0.rst``,
-release 1.1 in ``release_1.1.rst``, release 1.2 in ``release_1.2.rst`` and
-release 1.3 in ``release_1.3.rst``.
+``ir_topk_fast.rst``, and run 35's WNS and hold are sign-off's. Runs 36 and
+37 are recorded in ``release_1.4.rst``; their WNS and hold are sign-off's, for
+``topk`` and ``topk_fast``. Release 1.0 is described in ``release_1.0.rst``,
+release 1.1 in ``release_1.1.rst``, release 1.2 in ``release_1.2.rst``,
+release 1.3 in ``release_1.3.rst``, and the attempts at release 1.4 in
+``release_1.4.rst``.
 
 RTL freeze
 ----------

@@ -274,4 +274,5 @@ CI, then gave SIGNOFF PASS (30 passed; lock 3 of 3, rebuilt 5 of 5, record 18
 of 18 against the rows just written; 2,173 s).
 
 Not run in this record: the release run, one ``make signoff`` of every level
-from an empty build folder.
+from an empty build folder. Its first attempt, run 36, rebuilt the grade's
+final database equal to run 35's and is recorded in ``release_1.4.rst``.

@@ -17,7 +17,7 @@ and bump offset, so the chip can place either in the same slot:
 | Grade | Level | `core_clk` at SS | Layout | Status |
 |---|---|---|---|---|
 | 1.06 GHz | `topk_eco1` | 943 ps | release 1.2's layout with metal-only change 1 (release 1.3) | signed off, run 29 |
-| 1.12 GHz | `topk_fast` | 893 ps | its own implementation from the same RTL, with a patch for speed | signed off in the development build, run 35 |
+| 1.12 GHz | `topk_fast` | 893 ps | its own implementation from the same RTL, with a patch for speed | signed off in the development build (run 35) and by the release bars on run 36's clean build (run 37); release 1.4 not made yet |
 
 ![GDS of runs 24b and 26, with the 103 spare cell clusters marked in red](runs/spares.png)
 
@@ -31,14 +31,22 @@ it.
 `runs/fast_grade.png` shows its layout, and `runs/r30_fast_grade.rst` records
 its runs.
 
-Release 1.4, which adds the 1.12 GHz grade, is not made yet. Its release run
-is one `make signoff` from an empty build folder that builds and signs off all
-three levels, and it has not run. So far each part has run apart: run 31
-rebuilt releases 1.2 and 1.3 bit for bit from an empty folder at commit
-`8b24911`, which added the grade's variables to the Makefile, and run 35
-built and signed off the grade in the development build. Later commits
-changed the clock-tree and grid scripts, with the 1.06 GHz grade's commands
-kept as they were, and no rebuild of the released layouts has run since.
+Release 1.4, which adds the 1.12 GHz grade, is not made yet
+(`runs/release_1.4.rst`). Its release run is one `make signoff` of one commit
+from an empty build folder that builds and signs off all three levels. The
+first attempt, run 36 at commit `24e4d86`, rebuilt release 1.2's and 1.3's
+layouts bit for bit (`runs/release_1.2.md5`, `runs/release_1.3.md5`) and the
+grade's final database equal to run 35's, and every project check passed on
+all three levels; but each sign-off run failed its rebuilt check, because the
+Liberty model writer had put `tap_trst_n`'s two timing groups in the other
+order in five of the six models. `flow/lib_order.py` now puts them in a fixed
+order, which gives the committed models byte for byte. Run 37 remade the
+views of run 36's layouts at commit `1bbfb60` with that fix, and
+`make signoff-build` then ended all three sign-off runs, by the release bars,
+with SIGNOFF PASS (`topk` and `topk_eco1` 31 passed, `topk_fast` 30) and
+passed every project check (exit 0). That was not a build from an empty
+folder.
+The release run has to be made again from an empty folder.
 
 The 1.12 GHz grade (`doc/plan.rst`, Speed grade 1.12 GHz) is release 1.3's
 RTL with one patch of its own (`grades/fast/rtl.patch`). Each heap select
@@ -86,7 +94,13 @@ Weaknesses that are not sign-off misses:
   drives a net (run 27c). The change takes its high tie from a spare
   inverter instead, and a later change must do the same.
 - No single `make signoff` of a release commit from an empty build folder
-  has run since release 1.2, as above.
+  has passed since release 1.2: run 36 failed only on the Liberty models'
+  group order, fixed since, and release 1.4's release run is still to make.
+- The Liberty model writer's order of a pin's timing groups is not fixed by
+  the database and constraints (run 36); the view stage sorts them after it,
+  and what picks the writer's order was not traced.
+- Run 36's three sign-off runs side by side came within 3.7 GB of the
+  machine's 47 GB; `make signoff` now runs two at a time.
 - The 1.12 GHz grade's last setup misses after routing were fixed by swapping
   72 cells to SLVT on the routed database (`flow/vt_swap.tcl`), after a second
   round of the post-route repair stopped in global routing (`GRT-0116`).
@@ -175,9 +189,10 @@ The project needs these installed tools, used where they lie:
 `make ci` runs what CI runs, from the repository root with the installed
 tools. `.ci/run` installs the packages it uses (with pytest for the model
 tests) and then calls it. It stops at the first failure. It passed in
-1,405 s in a fresh clone of commit `d4282be` and in 1,726 s in one of
-`b46ff2e`, each with an empty HOME, at the flow's six threads, beside the
-grade's routing and its `--release` run.
+1,405 s in a fresh clone of commit `d4282be`, in 1,726 s in one of
+`b46ff2e` and in 1,579 s in one of `5458010`, each with an empty HOME, at the
+flow's six threads, beside the grade's routing, its `--release` run and run
+36's checks.
 
 | Step | Command | What it shows |
 |---|---|---|
@@ -186,25 +201,29 @@ grade's routing and its `--release` run.
 | Constraints | `signoff run signoff/topk.toml --early build/topk/3_place.odb` | The SDC of every mode meets the specification's clocks, port budgets, drivers and loads, and every exception has its reason |
 | Metal-only change 1 | `make eco1-synth model-tests`, then `signoff run signoff/topk_eco1.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci-eco1` and `--early build/topk_eco1/1_synth.v` | The patched RTL, testbench and model apply, the model tests of both register maps pass (22 each), the patched testbench's twelve runs pass with enough mutants caught and coverage, and the SDC holds for the patched RTL's synthesized netlist. These run beside the base's placement |
 | 1.12 GHz grade | `make fast-patch-equiv fast-gpl-check`, then `signoff run signoff/topk_fast.toml --only lock,design,bench --out build/signoff-ci-fast` and `--early build/topk_fast/3_2_spares.odb` | The grade's heap level equals release 1.3's at every level and a planted fault is caught, its flow runs through global placement with the checks above, release 1.3's testbench passes on its RTL, and its SDC holds on its placed database. The grade's mutants and coverage are left to `make signoff`, to keep CI near 25 minutes, because its RTL differs from the change's only in the proven heap level |
+| Liberty order | `make check-lib-order check-lib-order-fault` | The committed Liberty models have each pin's timing groups in the order that `flow/lib_order.py` gives, a copy with `tap_trst_n`'s two groups swapped fails that check, and the reordered copy equals the committed model byte for byte |
 | Floorplan | `make floorplan-check` | Utilization, the 3:2 outline, macro keep-outs and orientation, pin sides, signal layers up to M7, and the scan chains |
 
 `make signoff` empties the build folders and builds every level from the
 checkout: the base to GDS and its views, metal-only change 1 on that database
 with its own views, and beside them the 1.12 GHz grade with its views. The
 base's routing runs on 8 threads and the grade's on 6, so the two fit 15
-cores, and the two detailed routers together need about 33 GB (19 and 14 GB
-in runs 29 and 35). It then runs `signoff run` on `topk`, `topk_eco1` and
-`topk_fast` side by side, on 5 cores each (each judged against its figures in
-`runs/signoff.csv`, and each must end with SIGNOFF PASS), checks that the
-changed layout equals `runs/release_1.3.md5`, and then runs the project's
-own checks on every level, with the grade's LEF comparison: the floorplan and
-scan check, the scan flush through every chain, the four-state reset check,
-the clock report at each corner and mode, the SLVT share and final
-utilization, the IR record, and the Liberty models against the layout's own
-port timing. It took 2 hours in run 26 (flow 78 minutes, sign-off 24
-minutes, then the checks), and exited 0, so it runs outside CI. It has not
-yet run with the grade. What
-is not met yet is listed with its figure in `signoff/pending`.
+cores; the machine's memory in use peaked at 28.3 GB in this phase (run 36).
+It then runs `signoff run --release` on `topk`, `topk_eco1` and `topk_fast`,
+two at a time on 7 cores each (each judged against its figures in
+`runs/signoff.csv` and by the release bars, and each must end with SIGNOFF
+PASS), checks that the changed layout equals `runs/release_1.3.md5`, and then
+runs the project's own checks on every level, with the grade's LEF
+comparison: the floorplan and scan check, the scan flush through every chain,
+the four-state reset check, the clock report at each corner and mode, the
+SLVT share and final utilization, the IR record, and the Liberty models
+against the layout's own port timing. Run 36, the first with the grade, took
+3 h 39 min (flow 2 h 27 min, three sign-off runs side by side 52 min, checks
+20 min), and its sign-off runs, three side by side on 5 cores each, reached
+44.7 GB of memory in use, which is why they now run two at a time: in run
+37 that took 54 min and peaked at 37.9 GB.
+It runs outside CI. What is not met yet is listed with its figure in
+`signoff/pending`.
 
 The sign-off run's faults check plants a `[[fault]]` of `signoff/topk.toml` in
 a copy of the project for each of these scripts but the IR record, and for
