@@ -190,7 +190,8 @@ The project needs these installed tools, used where they lie:
 tools. `.ci/run` installs the packages it uses (with pytest for the model
 tests) and then calls it. It stops at the first failure. It passed in
 1,405 s in a fresh clone of commit `d4282be`, in 1,726 s in one of
-`b46ff2e` and in 1,579 s in one of `5458010`, each with an empty HOME, at the
+`b46ff2e`, in 1,579 s in one of `5458010` and in 1,605 s in one of
+`5c0a70b`, each with an empty HOME, at the
 flow's six threads, beside the grade's routing, its `--release` run and run
 36's checks.
 
