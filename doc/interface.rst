@@ -187,6 +187,8 @@ The modes are told apart by the two test pins alone.
      - 0
      - MBIST can run. The core refuses START and holds ``s_axis_tready`` low
 
+Raise ``test_mode`` only while no query is ingesting or returning its result.
+
 Entries and order
 -----------------
 
@@ -216,7 +218,9 @@ reset and ``test_mode`` is 0, and the survivor FIFO has room. It is driven
 from a flip-flop. It is low from the cycle after the TLAST beat is accepted
 until the next query starts. In the virus workload of the plan, where a
 sixteenth of rows survive the prefilter, ``s_axis_tready`` stays high and the
-block takes eight rows a cycle.
+block takes eight rows a cycle. Full rate holds while at most one row in each
+group of sixteen survives. Larger bursts of survivors can lower
+``s_axis_tready`` for a few cycles.
 
 Egress stream
 -------------
@@ -244,9 +248,10 @@ station registers the frame on ``ring_i_*`` and presents it on ``ring_o_*`` in
 the next cycle, so each station adds one cycle. A frame whose ``ring_i_valid``
 is 1 and whose ``ring_i_node`` equals ``ring_id`` is served by this station:
 a write updates the register, a read replaces the data with the register's
-value, and in both cases the frame leaves with ``ring_o_ack`` set. Any other
-frame, valid or not, passes unchanged. A refused write is still acknowledged.
-Refusals are reported by the error flags in STATUS.
+value, and in both cases the frame leaves with ``ring_o_ack`` set. A write
+leaves the data unchanged. Any other frame, valid or not, passes unchanged. A
+refused write is still acknowledged. Refusals are reported by the error flags
+in STATUS.
 
 While the ring station is in reset, ``ring_o_valid`` is 0 and incoming frames
 are dropped.
@@ -274,11 +279,11 @@ are dropped.
    * - 3
      - STATUS
      - R, W1C
-     - Bits 1 to 0 STATE, bit 2 COUNT_VALID, bit 8 ERR_START, bit 9 ERR_K, bit 10 ERR_CONFIG, bit 11 ERR_ADDR. Writing 1 to an error bit clears it
+     - Bits 1 to 0 STATE, bit 2 COUNT_VALID, bit 8 ERR_START, bit 9 ERR_K, bit 10 ERR_CONFIG, bit 11 ERR_ADDR. Other bits read 0. Writing 1 to an error bit clears it
    * - 4
      - COUNT
      - R
-     - Bits 9 to 0 N, the number of rows kept by the last query. Meaningful only while COUNT_VALID is 1
+     - Bits 9 to 0 N, the number of rows kept by the last query. Other bits read 0. Meaningful only while COUNT_VALID is 1
    * - 5 to 15
      - none
      -
@@ -381,7 +386,7 @@ asynchronously to Test-Logic-Reset, which selects IDCODE. Capture-IR loads
      - 32 bits, value 32'h1544_B001
    * - MBIST_CTRL
      - 4'b1000
-     - 8 bits: bit 0 START, bit 1 INJECT, bits 5 to 2 MACRO. Captures its last update value
+     - 8 bits: bit 0 START, bit 1 INJECT, bits 5 to 2 MACRO. Captures its last update value, or 8'h00 after ``tap_trst_n``
    * - MBIST_STATUS
      - 4'b1001
      - 16 bits, read-only, described below
@@ -391,7 +396,8 @@ asynchronously to Test-Logic-Reset, which selects IDCODE. Capture-IR loads
 
 Data registers shift least significant bit first. An Update-DR of MBIST_CTRL
 with START set requests an MBIST run, unless BUSY reads 1, in which case it is
-ignored. INJECT and MACRO are held with the request.
+ignored. The register still takes the value, and only the request is ignored.
+INJECT and MACRO are held with the request.
 
 .. list-table:: MBIST_STATUS
    :header-rows: 1
@@ -431,11 +437,13 @@ The core accepts an MBIST request only while ``test_mode`` is 1 and it is not
 in reset. In functional mode, or from a core reset until the core sees the
 request low, the core raises an abort flag to the TAP, and the TAP then
 withdraws its request and sets ABORTED. So a core reset at any step of the
-handshake, or a request made with ``test_mode`` at 0, never leaves the
-handshake stuck and never starts a run later.
+handshake, or a request that reaches the core while ``test_mode`` is 0, never
+leaves the handshake stuck and never starts a run later.
 
 If ``test_mode`` falls during a run, the run stops, DONE stays 0, BUSY falls
-and ABORTED is not set. Run MBIST again once ``test_mode`` is back at 1.
+and ABORTED is not set. Run MBIST again once ``test_mode`` is back at 1. A
+core reset during a run stops it. DONE and BUSY then read 0, and ABORTED may
+read either value.
 
 With INJECT set, bit 0 of every word that MBIST writes to macro MACRO is
 inverted, so that macro fails and its FAIL bit is set. MACRO numbers the
@@ -459,6 +467,8 @@ macros as follows.
    * - 7, 8, 9
      - ``fakeregfile_32x46``
      - Level 5, as level 6
+
+MACRO 10 to 15 selects no macro, so the run passes.
 
 The FAIL bits and PASS change only when an MBIST request is accepted (they
 clear) and when a run ends. A core reset clears DONE and leaves them as they
@@ -494,7 +504,8 @@ six ``core_clk`` rising edges after ``core_rst_n`` falls, and stay low until
 the reset has ended and the engine is ready. A beat transferred in those six
 cycles is discarded. The first cycle after a reset ends in which a port may
 accept a transfer is the first cycle in which its ready or valid output is
-high. The ring station serves frames from the first ring cycle after its
+high. The ring station drops frames from at most four ``ring_clk`` edges after
+``ring_rst_n`` falls. It serves frames from the first ring cycle after its
 internal reset falls, at most four ``ring_clk`` cycles after ``ring_rst_n``
 rises.
 
@@ -506,7 +517,8 @@ After its reset, the core accepts a START or MBIST request only once it has
 seen that request low, so a request raised before the reset never starts a
 query or run after it. A reset of one domain never produces a spurious or a
 duplicated command in another. A ring reset during the START handshake either
-leaves the START unaccepted or lets the query run, and STATE then shows which.
+leaves the START unaccepted or lets the query run with the CONFIG written
+before the START, and STATE then shows which.
 
 Where requests meet
 -------------------

@@ -289,7 +289,8 @@ breadth-first order. EMPTY slots, left when fewer than K rows arrived, pop
 first and end at the highest positions. The read-out pass then sends slots 1
 to N to egress, where N is the number of rows kept, and a query with no rows
 sends one empty marker. This returns the rows in the query's order (R1).
-The drain takes about a dozen cycles a row, which is not a throughput target.
+The drain takes about 6 to 14 core cycles for each of the K slots, whatever
+the number of rows, which is not a throughput target.
 
 Pipeline and throughput
 -----------------------
@@ -902,17 +903,17 @@ wrappers.
 Bumps and power
 ~~~~~~~~~~~~~~~
 
-Bumps lie on a 50 um pitch for each rail, VDD at (25 + 50i, 22.5 + 50j) um
-and VSS at (50 + 50i, 47.5 + 50j) um from the die's lower-left corner,
+Bumps lie on a 50 um pitch for each rail, VDD at (25 + 50i, 23.5 + 50j) um
+and VSS at (50 + 50i, 48.5 + 50j) um from the die's lower-left corner,
 wherever the whole 16 um pad falls on the die. The integration notes place
 each engine with its lower-left corner on the chip's bump grid at this offset.
 The rows would sit at the half pitch (25 um), but a third VDD row there needs
-a die 133 um tall, and this one is 130.68 um. The bump script
-(``flow/bumps.py``) therefore puts the rows as high as the die allows, on a
-0.5 um step, so the third VDD row ends 0.18 um inside the north edge. The die
-holds twelve VDD bumps (x = 25, 75, 125, 175, y = 22.5, 72.5, 122.5) and six
-VSS bumps (x = 50, 100, 150, y = 47.5, 97.5). VSS has half as many bumps as
-VDD, so it is the rail to watch in the IR record.
+a die 133 um tall, and the die handed off is 197.64 x 131.76 um. The bump
+script (``flow/bumps.py``) therefore puts the rows as high as the die allows,
+on a 0.5 um step, so the third VDD row ends 0.26 um inside the north edge.
+The die holds twelve VDD bumps (x = 25, 75, 125, 175, y = 23.5, 73.5, 123.5)
+and six VSS bumps (x = 50, 100, 150, y = 48.5, 98.5). VSS has half as many
+bumps as VDD, so it is the rail to watch in the IR record.
 
 Level 5 and the left macro of level 7 lie between the VDD columns at x = 75
 and 125 um, the right macro of level 7 on the x = 125 column, and levels 6 and
@@ -920,8 +921,8 @@ and 125 um, the right macro of level 7 on the x = 125 column, and levels 6 and
 spread over three VDD columns, so that no VDD bump feeds more than about 5 mW
 of it at 1.0 x (R10). The macro script shares each macro's 2.0 mW linearly
 between the nearest VDD bumps in x and y and prints the share of every bump.
-With these positions the largest share is about 4.1 mW, at the bump at (125,
-22.5) um (estimate).
+With these positions the largest share is about 4.0 mW, at the bump at (125,
+23.5) um (estimate, from the macro stage's log).
 
 The virus power was estimated vectorless on the placed design, with a
 switching activity of 0.2 at the typical corner. Standard cells take about 40
