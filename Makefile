@@ -286,12 +286,13 @@ $(OUT)/power_sources.toml: $(OUT)/2_5_pdn.odb
 # LEF abstract, with the supply pins moved to the bumps
 $(STAMPS)/abstract: $(OUT)/6_final.odb $(OUT)/power_sources.toml FORCE
 	@$(STAMP) $@ $(OUT)/6_final.odb $(OUT)/power_sources.toml $(OUT)/6_final.v flow/abstract.tcl flow/abstract.py flow/bumps.py \
-	  flow/load.tcl $(TOOL_VERSIONS) =$(BUMP_PITCH)
+	  flow/bump_map.py flow/load.tcl $(TOOL_VERSIONS) =$(BUMP_PITCH) =$(BUMP_ARRAY)
 
 $(VIEWS)/$(DESIGN).lef: $(STAMPS)/abstract
 	@mkdir -p $(VIEWS)
 	$(call run_stage,abstract,INPUT_DB=$(OUT)/6_final.odb OUTPUT_LEF=$(OUT)/abstract_raw.lef $(OPENROAD) flow/abstract.tcl)
-	$(call run_stage,abstract_pins,python3 flow/abstract.py $(OUT)/abstract_raw.lef $(OUT)/power_sources.toml $(OUT)/6_final.v $@)
+	$(call run_stage,abstract_pins,python3 flow/abstract.py $(if $(filter 1,$(BUMP_ARRAY)),--bump-array) \
+	  $(OUT)/abstract_raw.lef $(OUT)/power_sources.toml $(OUT)/6_final.v $@)
 
 # Spare cells as legalized at placement, checked against the final database
 $(STAMPS)/spare_list: $(OUT)/6_final.odb FORCE
@@ -615,9 +616,11 @@ timing-study: $(OUT)/6_final.odb $(VIEWS)/$(DESIGN)_slow.spef
 .PHONY: check-lef check-lef-fault
 
 # The 1.12 GHz grade must fit release 1.3's slot in the chip floorplan
+LEF_REFERENCE ?= views/eco1/$(DESIGN).lef
+LEF_CANDIDATE ?= $(FAST)/views/$(DESIGN).lef
 check-lef:
-	@echo "== LEF abstract of the 1.12 GHz grade against release 1.3's"
-	python3 scripts/lef_compare.py --reference views/eco1/$(DESIGN).lef --candidate $(FAST)/views/$(DESIGN).lef
+	@echo "== LEF abstract $(LEF_CANDIDATE) against $(LEF_REFERENCE)"
+	python3 scripts/lef_compare.py --reference $(LEF_REFERENCE) --candidate $(LEF_CANDIDATE)
 
 # Run the LEF compare on a copy with one pin RECT moved and on one with two pins swapped,
 # and expect each to fail on those pins alone, then on the reference itself and expect a pass
@@ -707,3 +710,6 @@ model-tests: $(ECO1_SRC)/patched
 	@echo "== model tests, metal-only change 1"
 	python3 -m pytest -q -p no:cacheprovider $(ECO1_SRC)/model
 endif
+
+# Metal-only change 2, on release 1.3 and on the 1.12 GHz grade
+include eco/eco2/rules.mk

@@ -57,6 +57,8 @@ export AREA_GROWTH := 1.10
 export ASPECT := 1.5
 export CORE_MARGIN := 2.16
 export BUMP_PITCH := 50
+# 1 puts the LEF abstract's supply pins on one array of both rails (metal-only change 2)
+export BUMP_ARRAY ?=
 export TAP_CELL := TAPCELL_ASAP7_75t_L
 
 # Pins

@@ -11,7 +11,6 @@ import level  # noqa: E402
 
 SLVT_LIMIT_PCT = 32.0
 UTILIZATION_PCT = 54.0
-FAST_LEVEL = "topk_fast"
 FAST_UTILIZATION_PCT = 55.0
 
 # The floorplan sizes the core for 54% of the area expected at the end of the flow
@@ -95,7 +94,7 @@ target = f"target {UTILIZATION_PCT:g}%, from {low:g}% to {high:g}%"
 
 # The 1.12 GHz grade keeps the 1.06 GHz grade's die, so its utilization follows from
 # its cells and only the ceiling holds.
-if level.NAME == FAST_LEVEL:
+if level.GRADE == "fast":
     low, high = 0.0, FAST_UTILIZATION_PCT
     target = f"at most {high:g}% in release 1.3's die"
 print(f"cell mix: utilization {used:.1f} of {core_area:.1f} um2, {utilization:.2f}% ({target})")

@@ -22,8 +22,8 @@ if {![regexp {^\w+$} $level]} {
 }
 set database [file normalize [env_or CLOCK_REPORT_DB [file join $root build $level 6_final.odb]]]
 set parasitics [env_or CLOCK_REPORT_SPEF_DIR [file join $root build signoff $level parasitics]]
-# The 1.12 GHz grade reads its own mode files
-set mode_files [expr {$level eq "topk_fast" ? [file join $root constraints fast] : [file join $root constraints]}]
+# The 1.12 GHz grade and its change read the grade's mode files
+set mode_files [expr {[string match "topk_fast*" $level] ? [file join $root constraints fast] : [file join $root constraints]}]
 set constraints [file normalize [env_or CLOCK_REPORT_SDC_DIR $mode_files]]
 
 # Run each corner and mode in a session of its own

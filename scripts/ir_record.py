@@ -13,7 +13,8 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow"))
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from bumps import PAD, first_bumps  # noqa: E402
+from bump_map import array_pads, rail_pads  # noqa: E402
+from bumps import PAD  # noqa: E402
 import level  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -131,16 +132,8 @@ def signoff_figures(folder):
 
 def bumps(net, width, height, shift):
     """Pad centres of a rail where the whole pad falls on the die."""
-    first_x, first_y = (value + shift for value in first_bumps(height, BUMP_PITCH)[net])
-    points = []
-    x = first_x
-    while x + PAD / 2 <= width:
-        y = first_y
-        while y + PAD / 2 <= height:
-            points.append((x, y))
-            y += BUMP_PITCH
-        x += BUMP_PITCH
-    return points
+    pads = array_pads if level.BUMP_ARRAY else rail_pads
+    return pads(width, height, BUMP_PITCH, shift)[net]
 
 
 def feed(folder, stem, net, width, height, shift, volts):

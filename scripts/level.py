@@ -18,10 +18,24 @@ if not re.fullmatch(r"\w+", NAME):
 BUILD = ROOT / "build" / NAME
 SIGNOFF = ROOT / "build/signoff" / NAME
 CONFIG = ROOT / "signoff" / f"{NAME}.toml"
-LIMITS = ROOT / "signoff" / f"{NAME}.limits.toml"
+
+
+def limits():
+    """The locked limits that the level's configuration includes."""
+    include = tomllib.loads(CONFIG.read_text()).get("include", [])
+    found = [ROOT / path for path in ([include] if isinstance(include, str) else include) if path.endswith(".limits.toml")]
+    if len(found) != 1:
+        raise ValueError(f"{CONFIG} includes {len(found)} limits files")
+    return found[0]
+
+
+LIMITS = limits() if CONFIG.is_file() else ROOT / "signoff" / f"{NAME}.limits.toml"
 
 # Mode files and the timing model's SDC of the level's speed grade
-GRADE = "fast" if NAME == f"{BASE}_fast" else ""
+GRADE = "fast" if NAME.startswith(f"{BASE}_fast") else ""
+
+# The levels of metal-only change 2 are fed from one bump array of both rails
+BUMP_ARRAY = NAME.endswith("_eco2")
 CONSTRAINTS = ROOT / "constraints" / GRADE if GRADE else ROOT / "constraints"
 MODEL_SDC = BUILD / "views/model_sdc" / GRADE / "func.sdc" if GRADE else BUILD / "views/model_sdc/func.sdc"
 

@@ -50,7 +50,9 @@ if missing:
     failures.append(f"used cells {sorted(missing)} are not spare cells")
 
 with open(os.environ["OUTPUT"], "w") as listing:
-    listing.write(f"# Spare cells of {block.getName()} after metal-only change 1, written by eco/eco1/spare_list.py (make eco1-views)\n")
+    change = os.environ.get("CHANGE", "metal-only change 1")
+    target = os.environ.get("TARGET", "eco1-views")
+    listing.write(f"# Spare cells of {block.getName()} after {change}, written by eco/eco1/spare_list.py (make {target})\n")
     listing.write(f"# {len(rows)} cells, {len(used)} used by the change and driving the nets in the last column,\n")
     listing.write("# the others as in the base, with inputs on the cluster's tie net and outputs open\n")
     listing.write("\t".join(header + ["drives"]) + "\n")
