@@ -407,14 +407,14 @@ SIGNOFF_CHECKS ?= floorplan-check
 floorplan-check: $(OUT)/3_place.odb
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $<
 
-# The base, the change and the 1.12 GHz grade are signed off two at a time, each
+# The base, both changes and the 1.12 GHz grade are signed off two at a time, each
 # judged against the figures committed in runs/signoff.csv and by the release bars
 # (--release: lock, and no open item), and each must end with SIGNOFF PASS. make
 # record renews those figures one level after the other.
 # Run 36 signed off all three side by side on 5 cores each, and the memory in use
 # reached 44.7 GB of 47 GB (20 s samples); each run held about 8 GB and each of its
 # timing sessions about 1.8 GB. Two at a time on 7 cores each stay under 41 GB.
-LEVELS := $(DESIGN) $(DESIGN)_eco1 $(DESIGN)_fast
+LEVELS := $(DESIGN) $(DESIGN)_eco1 $(DESIGN)_fast $(DESIGN)_eco2 $(DESIGN)_fast_eco2
 SIGNOFF_JOBS := 2
 SIGNOFF_THREADS := 7
 SIGNOFF_FLAGS := --release
@@ -425,9 +425,11 @@ signoff:
 	$(MAKE) signoff-build
 
 # Everything that make signoff does after it empties the build folders
-# The released levels and the grade are built side by side, on 8 and 6 routing threads.
+# The released levels and the grade are built side by side, on 8 and 6 routing
+# threads, and then metal-only change 2 on release 1.3 and on the grade.
 signoff-build:
 	$(MAKE) -j2 --output-sync=target released-views fast-views
+	$(MAKE) -j2 --output-sync=target $(DESIGN)_eco2-views $(DESIGN)_fast_eco2-views
 	@status=0; \
 	$(MAKE) -j$(SIGNOFF_JOBS) --output-sync=target $(addprefix signoff-,$(LEVELS)) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || status=1; done; \
@@ -459,12 +461,12 @@ FORCE:
 # testbench is the change's, and its RTL differs from the change's only in the heap
 # level's pair write, which fast-patch-equiv proves equal at every level, so CI
 # runs the grade's bench but leaves its mutants and coverage to make signoff.
-.PHONY: ci ci-place ci-eco1 ci-fast
+.PHONY: ci ci-place ci-eco1 ci-fast ci-eco2
 ci:
 	@echo "== signoff lock, design, bench, mutants, coverage"
 	signoff run signoff/topk.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci -j $(THREADS)
 	$(MAKE) eco1-src fast-src
-	$(MAKE) -j3 --output-sync=target ci-place ci-eco1 ci-fast
+	$(MAKE) -j4 --output-sync=target ci-place ci-eco1 ci-fast ci-eco2
 	@echo "== signoff early"
 	signoff run signoff/topk.toml --early $(OUT)/3_place.odb -j $(THREADS)
 	@echo "== floorplan and scan targets"
@@ -488,6 +490,17 @@ ci-fast:
 	@echo "== signoff early on the grade's globally placed database"
 	signoff run signoff/topk_fast.toml --early $(FAST)/3_2_spares.odb -j $(THREADS)
 
+# Metal-only change 2's patched sources on both grades, its bench on the 1.06 GHz
+# grade's RTL and its early check on that RTL's netlist. The grade's copy differs
+# from it only in the proven heap level, so it gets the design check alone.
+ci-eco2:
+	$(MAKE) $(DESIGN)_eco2-synth $(DESIGN)_fast_eco2-src
+	@echo "== signoff lock, design and bench of metal-only change 2"
+	signoff run signoff/$(DESIGN)_eco2.toml --only lock,design,bench --out build/signoff-ci-eco2 -j $(THREADS)
+	signoff run signoff/$(DESIGN)_fast_eco2.toml --only lock,design --out build/signoff-ci-fast-eco2 -j $(THREADS)
+	@echo "== signoff early on metal-only change 2's netlist"
+	signoff run signoff/$(DESIGN)_eco2.toml --early build/$(DESIGN)_eco2/1_synth.v -j $(THREADS)
+
 # Project checks
 # Scan flush, four-state reset check, clock tree, cell mix and IR record. Each runs
 # even when an earlier one fails, and the target fails if any did. The IR record
@@ -498,7 +511,7 @@ SIGNOFF_CHECKS += checks-levels eco1-sums
 
 # The checks of every level side by side, each into folders of its own
 checks-levels:
-	$(MAKE) -j3 --output-sync=target checks checks-eco1 checks-fast
+	$(MAKE) -j3 --output-sync=target checks checks-eco1 checks-fast checks-eco2 checks-fast-eco2
 
 # Level whose layout a check reads, from build/LEVEL, build/signoff/LEVEL and signoff/LEVEL.toml
 # A level other than the base keeps the simulation and IR outputs under build/checks/LEVEL

@@ -17,6 +17,14 @@ with open(os.environ["BASE_LIST"]) as listing:
 header, base_rows = lines[0].split("\t"), [line.split("\t") for line in lines[1:] if line]
 with open(os.environ["USED"]) as listing:
     used = {line.strip() for line in listing if line.strip() and not line.startswith("#")}
+
+# Keep the cells that an earlier change used, from the last column of its list
+earlier = set()
+if header[-1] == "drives":
+    earlier = {row[0] for row in base_rows if row[-1] != "-"}
+    used |= earlier
+    header, base_rows = header[:-1], [row[:-1] for row in base_rows]
+    print(f"spare list: {len(earlier)} spare cells used by an earlier change")
 print(f"spare list: {len(base_rows)} spare cells in the base, {len(used)} used by the change")
 
 # Check every spare cell against the base, and note what each used one drives
@@ -53,7 +61,7 @@ with open(os.environ["OUTPUT"], "w") as listing:
     change = os.environ.get("CHANGE", "metal-only change 1")
     target = os.environ.get("TARGET", "eco1-views")
     listing.write(f"# Spare cells of {block.getName()} after {change}, written by eco/eco1/spare_list.py (make {target})\n")
-    listing.write(f"# {len(rows)} cells, {len(used)} used by the change and driving the nets in the last column,\n")
+    listing.write(f"# {len(rows)} cells, {len(used)} used by the change{'s' if earlier else ''} and driving the nets in the last column,\n")
     listing.write("# the others as in the base, with inputs on the cluster's tie net and outputs open\n")
     listing.write("\t".join(header + ["drives"]) + "\n")
     for row in rows:

@@ -5,6 +5,10 @@ ECO2_PATCHES := eco/eco2/rtl.patch eco/eco2/tb.patch
 # The changed nets are guided onto these layers only
 export ECO2_GUIDE_LAYERS := M1 M2 M3 M4
 
+# Both changed layouts are routed side by side, on 7 threads each
+ECO2_THREADS := 7
+ECO2_ROUTE := THREADS=$(ECO2_THREADS) openroad -no_init -threads $(ECO2_THREADS) -exit
+
 # The views of each changed layout are made by a second make with OUT set to its
 # folder, which needs only the base's rules.
 ifeq ($(OUT),$(BASE_OUT))
@@ -73,14 +77,14 @@ $$($(1)_DIR)/3_route.odb: $$($(1)_DIR)/1_reset.odb flow/eco_route.tcl flow/load.
 	@rm -f $$($(1)_DIR)/reports/eco_blocked.rpt
 	$$(call eco2_stage,$(1),3_route,for try in 1 2 3 4 5; do \
 	  INPUT_DB=$$< OUTPUT_DB=$$@ REPORTS=$$($(1)_DIR)/reports ROUTE_ALL=0 \
-	  $$(OPENROAD_ROUTE) flow/eco_route.tcl; status=$$$$?; \
+	  $$(ECO2_ROUTE) flow/eco_route.tcl; status=$$$$?; \
 	  if [ $$$$status -ne 3 ]; then break; fi; \
 	  done; exit $$$$status)
 
 # Extraction and timing, and the wires that changed
 $$($(1)_DIR)/4_extract.spef: $$($(1)_DIR)/3_route.odb flow/eco_time.tcl flow/wire_diff.py flow/load.tcl
 	$$(call eco2_stage,$(1),4_extract,INPUT_DB=$$< OUTPUT_SPEF=$$@ REPORTS=$$($(1)_DIR)/reports SDC_FILE=$$($(1)_SDC) \
-	  CORNERS="$$(REPAIR_CORNERS)" $$(OPENROAD_ROUTE) flow/eco_time.tcl)
+	  CORNERS="$$(REPAIR_CORNERS)" $$(ECO2_ROUTE) flow/eco_time.tcl)
 	$$(call eco2_stage,$(1),wire_diff,BEFORE_DB=build/$(2)/6_final.odb AFTER_DB=$$< \
 	  REROUTED=$$($(1)_DIR)/reports/eco_rerouted.rpt NEIGHBOURS=$$($(1)_DIR)/reports/eco_neighbours.rpt \
 	  $$(OPENROAD_PYTHON) flow/wire_diff.py)
