@@ -31,6 +31,22 @@ topk_eco1,setup_slack_ns,0.015357
 topk_eco1,synth_cells,65707
 topk_eco1,timed_endpoints,97450
 topk_eco1,wire_length_um,532364
+topk_eco2,bench_virus_rows_per_kcycle,8000
+topk_eco2,bench_virus_window_end_ns,2458.4
+topk_eco2,bench_virus_window_start_ns,1515.4
+topk_eco2,cell_area_um2,11500.8
+topk_eco2,core_area_um2,24636.7
+topk_eco2,die_area_um2,26041
+topk_eco2,excepted_endpoints,582
+topk_eco2,exceptions,16
+topk_eco2,hold_slack_ns,0.008264
+topk_eco2,max_delays_ns,35.943
+topk_eco2,period_ns,0.943
+topk_eco2,power_mw,101.277
+topk_eco2,setup_slack_ns,0.015357
+topk_eco2,synth_cells,65529
+topk_eco2,timed_endpoints,97435
+topk_eco2,wire_length_um,532360
 topk_fast,bench_virus_rows_per_kcycle,8000
 topk_fast,bench_virus_window_end_ns,2333.41
 topk_fast,bench_virus_window_start_ns,1440.41
