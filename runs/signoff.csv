@@ -63,3 +63,19 @@ topk_fast,setup_slack_ns,0.014188
 topk_fast,synth_cells,66137
 topk_fast,timed_endpoints,97450
 topk_fast,wire_length_um,549490
+topk_fast_eco2,bench_virus_rows_per_kcycle,8000
+topk_fast_eco2,bench_virus_window_end_ns,2333.41
+topk_fast_eco2,bench_virus_window_start_ns,1440.41
+topk_fast_eco2,cell_area_um2,11670.9
+topk_fast_eco2,core_area_um2,24636.7
+topk_fast_eco2,die_area_um2,26041
+topk_fast_eco2,excepted_endpoints,582
+topk_fast_eco2,exceptions,16
+topk_fast_eco2,hold_slack_ns,0.007578
+topk_fast_eco2,max_delays_ns,35.893
+topk_fast_eco2,period_ns,0.893
+topk_fast_eco2,power_mw,106.231
+topk_fast_eco2,setup_slack_ns,0.014188
+topk_fast_eco2,synth_cells,66253
+topk_fast_eco2,timed_endpoints,97435
+topk_fast_eco2,wire_length_um,549481
