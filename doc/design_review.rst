@@ -7,7 +7,9 @@ for a timing fault that the layout showed. E1 to E3 come from the review of
 metal-only change 1, made on its first mapping (one spare OR2, ten nets),
 which run 27a routed. F1 to F5 are the faults found in the plan of the
 1.12 GHz grade before its layout, and G1 to G8 come from the review of that
-plan's first text, made after the timing study (run 30). Each row gives the
+plan's first text, made after the timing study (run 30). H1 to H8 come from
+the review of metal-only change 2, made on the plan's text after runs 39 to
+41's layouts and before their sign-off runs ended. Each row gives the
 failing case, its
 severity, the fix now in "Sawfly-TOPK plan", and the test or run that covers
 it. Testbench runs are named by their plusargs.
@@ -186,3 +188,43 @@ it. Testbench runs are named by their plusargs.
      - Low
      - The plan's grade section was rewritten after run 32. The scan budget stays 470 ps in both grades, as the limits give it. The constraint comment that calls it half the core period is left as it is, because any edit of the shared constraints rebuilds both grades.
      - Reading of ``doc/plan.rst``, Speed grade 1.12 GHz
+   * - H1
+     - The plan gave no drop on the bump array for the 1.12 GHz grade. Scaling release 1.2's 2.38% by 943/893, as the plan scales power, gives about 2.5% against 2.4%.
+     - High
+     - Sign-off's power and IR checks ran on both grades with the array's feed points before the change was accepted. The grade reads 2.44% on VDD at the middle register file of level 5, and metal alone can't lower it, so the row stands open in ``signoff/pending`` and the grade is not signed off on IR.
+     - Run 39; run 41's sign-off
+   * - H2
+     - Engines stacked 150 um apart north to south on a chip array whose rails alternate get the rails the other way round in every second row, and that map reads 2.43% on VDD.
+     - High
+     - The integration notes give the steps that keep the rails (200 um east to west, 150 um north to south with a 50 um shift, or 200 um), or a chip map that repeats the engine's own.
+     - "Sawfly-TOPK integration", Bump array; run 39
+   * - H3
+     - With six VDD bumps, the register files' 20 mW puts about 6 mW on the bump at (125, 123.5) um and 5.6 mW on the one at (125, 23.5) um, above R10's 5 mW.
+     - Medium
+     - R10's guideline gives way to the sign-off drop on each grade, and the plan names both bumps.
+     - Runs 40 and 41's sign-off IR
+   * - H4
+     - The interface gives no bound in time for a request that meets ``tap_trst_n``, and the test accepts either status at every delay, so a layout that dropped requests at some delays where the run is due would pass as long as both outcomes appear somewhere in the sweep.
+     - Low
+     - Not fixed. The testbench requires both outcomes in the sweep and no third, and the interface gives the two outcomes. The delay at which the run is certain depends on the core clock's phase.
+     - ``+test=mbist_resets`` (the sweep), listed as a weakness
+   * - H5
+     - The plan's vectorless power estimate gave 2.2 and 2.8 W/mm2, where 60 and 75 mW over the 26,041 um2 die are 2.3 and 2.9 W/mm2, and it did not say how far the sign-off power lies above it.
+     - Low
+     - Corrected, with run 26's sign-off power beside it.
+     - Reading of the plan, Bumps and power
+   * - H6
+     - The layer table put the VDD straps at 24 + 6k um, which with k from 0 gives two VDD straps under the pads at x = 25 um where the plan counts three.
+     - Low
+     - The table gives 6 + 6k um for VDD and 9 + 6k um for VSS.
+     - Reading of the plan; ``eco/eco2/power_sources.py`` counts the straps under every pad (three at the VDD pads at x = 25, 125 and 175 um)
+   * - H7
+     - ``make check-lef`` compares the grade's abstract with release 1.3's, whose supply pins change 2 moves.
+     - Low
+     - ``make checks-fast-eco2`` compares the changed grade's abstract with ``topk_eco2``'s.
+     - ``make checks-fast-eco2``
+   * - H8
+     - The first text of the change gave the same reset-net result (19 of 349 paths) for both grades, whose layouts differ.
+     - Low
+     - Corrected from the grade's own log: 28 of 290 paths, and its masks.
+     - Run 41's reset stage log

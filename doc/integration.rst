@@ -5,18 +5,21 @@ The accelerator carries sixteen ``topk`` engines, one behind each column-scan
 pipe. Each engine is one flat ASAP7 hard block with ten register-file macros,
 its own power grid on M8 and M9 and its own clock tree, which starts at a pin
 on the northeast corner where the chip's clock spine ends. You place it from
-its LEF abstract, feed it from the chip's bump grid and time it from its
+its LEF abstract, feed it from the chip's bump array and time it from its
 Liberty views. What is seen at the ports and registers is specified in
 "Sawfly-TOPK interface".
 
-The block is handed off as release 1.3, release 1.2's layout with metal-only
-change 1 (see Metal-only change 1 below). The figures in this guide come from
+The block is handed off as the layouts of metal-only change 2 (see
+Metal-only change 2 below): ``topk_eco2``, release 1.3 with the change, at
+1.06 GHz, and ``topk_fast_eco2``, the 1.12 GHz grade with the change. Change
+2 keeps the base layers, the clock tree and the signal pins of its starts, so
+the figures of the clock tree, pins and outline in this guide still come from
 run 26 ("Run 26: release 1.2 build"), ``make signoff`` from a clean checkout
-of release 1.2, commit ``2d0a34a``. Run 29 signed off both levels of release
-1.3 with the same setup, hold, power and IR figures ("Release 1.3").
-Each table names its source. Run 26 passed every sign-off item and every
-check of the project's own, and the item that remains open is listed under
-Status.
+of release 1.2, commit ``2d0a34a``, and those of power, IR drop and timing
+from the change's sign-off runs 40 and 41 ("Runs 38 to 41: metal-only change
+2"). Each table names its source. ``topk_eco2`` passed every sign-off item
+(run 40). ``topk_fast_eco2`` passed every item but its VDD drop, which
+Status lists.
 
 Outline
 -------
@@ -85,9 +88,9 @@ Coordinates are from the block's lower-left corner.
      - M5
      - x = 193.64 um
    * - Under the bump pads
-     - ``VDD`` (33 pieces) and ``VSS`` (16 pieces) of the 2.0 um straps, one for each whole strap that a pad covers, VDD straps centred at x = 6 + 6k um and VSS straps at x = 9 + 6k um
+     - ``VDD`` (17 pieces) and ``VSS`` (14 pieces) of the 2.0 um straps, one for each whole strap that a pad covers, VDD straps centred at x = 6 + 6k um and VSS straps at x = 9 + 6k um
      - M9
-     - 16 um long, centred on the bumps under Bump grid, with the north row ending at y = 129.609 um
+     - 16 um long, centred on the bumps under Bump array, with the north row ending at y = 129.609 um
 
 Layers
 ~~~~~~
@@ -113,66 +116,74 @@ Layers
      - Bump pads at the positions below, landing on the M9 pins
 
 The LEF abstract blocks M1 to M9 over the whole outline. Route chip signals
-around the engines, in the space that the bump grid leaves between them.
+around the engines, in the space that the bump array leaves between them.
 
-Bump grid
----------
+Bump array
+----------
 
-The block's grid was designed for 16 um bumps on a 50 um pitch for each rail,
-at the offsets below. Place each engine so that a chip VDD bump lies 25 um
-east and 23.5 um north of its lower-left corner. The rows sit 1.5 um below
-the half pitch because the die is 131.76 um tall, so that the third VDD row
-still falls on it. Release 1.1, 130.68 um tall, had them at 22.5 um. With the chip's VSS bumps 25 um east and north of its VDD
-bumps, every bump then falls as in the table. Each pad covers three whole M9
-straps of its own net (two at the VDD pads at x = 75 um and the VSS pads at
-x = 150 um), and sign-off feeds the grid where a pad covers a strap. These
-strap pieces are the ``VDD`` and ``VSS`` pins of the LEF abstract.
+The layouts of metal-only change 2, ``topk_eco2`` and ``topk_fast_eco2``,
+are fed from one array of 16 um bumps on a 50 um pitch that carries both
+rails. Place each engine so that a chip bump lies 25 um east and 23.5 um
+north of its lower-left corner. The rows sit 1.5 um below the half pitch
+because the die is 131.76 um tall, so that the third row still falls on it.
+Twelve bumps then fall on the block, and the rails alternate in x and y:
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
      - Bump centres from the lower-left corner (um)
-     - Bumps on the block
+     - Bumps
    * - VDD
-     - (25 + 50i, 23.5 + 50j), at x = 25, 75, 125, 175 and y = 23.5, 73.5, 123.5
-     - 12
+     - (25, 23.5), (125, 23.5), (75, 73.5), (175, 73.5), (25, 123.5), (125, 123.5)
+     - 6
    * - VSS
-     - (50 + 50i, 48.5 + 50j), at x = 50, 100, 150 and y = 48.5, 98.5
+     - (75, 23.5), (175, 23.5), (25, 73.5), (125, 73.5), (75, 123.5), (175, 123.5)
      - 6
 
-Because every engine must keep this offset to a grid of 50 um, the closest
-step between engines is 200 um east to west and 150 um north to south, which
-leaves 2.36 um and 18.24 um between neighbouring outlines.
+A bump carries VDD where its column and row numbers (i and j in 25 + 50i,
+23.5 + 50j) add up to an even number. Each pad covers two or three whole M9
+straps of its own net (three at the VDD pads at x = 25, 125 and 175 um and the
+VSS pads at x = 75 um), and sign-off feeds the grid where a pad covers a
+strap. These strap pieces are the ``VDD`` and ``VSS`` pins of the LEF
+abstract.
+
+On a chip array whose rails alternate in the same way, a neighbouring engine
+must sit an even number of pitches away in x plus y, or it gets the rails the
+other way round, which reads 2.43% on VDD (run 39). The closest steps are
+then 200 um east to west (four pitches) and, north to south, 150 um with a
+shift of 50 um east or west, or 200 um without one. A chip that gives each
+engine's twelve bumps the map above, whatever the rails around them, can
+step 150 um north to south without a shift. Between outlines that leaves
+2.36 um east to west and 18.24 um north to south.
+
+The LEF abstracts of the layouts before change 2 (releases 1.2 and 1.3 and
+the grade's ``topk_fast``) put VSS on a second grid, 25 um east and north of
+the VDD bumps. That map needs bumps 35.4 um apart and can't be built on a
+50 um pitch, so those layouts are not for a new chip.
 
 Off this alignment the drop changes. Only a shift of half a pitch (25 um in x
-and y) has been analysed, as an estimate with OpenROAD's power-grid
-analysis. With that shift the VSS bumps lie only at y = 73.5 and 123.5 um,
-so nothing feeds VSS near the south band of register files.
+and y) has been analysed, as an estimate with OpenROAD's power-grid analysis
+(the IR record, ``runs/ir_topk_eco2.rst`` and ``runs/ir_topk_fast_eco2.rst``).
 
-.. list-table:: Worst static drop at the virus power, run 26
+.. list-table:: Worst static drop at the virus power on the array, run 40
    :header-rows: 1
 
    * - Rail
      - Aligned, sign-off
      - Aligned, estimate
      - Shifted 25 um, estimate
-     - Worst point
    * - VDD
-     - 1.82% (12.7 mV)
-     - 1.64% (11.47 mV)
-     - 1.99% (13.95 mV)
-     - ``heap.narrow[5].macro[1].regfile.macro`` at (98.026, 104.544) um when aligned, ``clock_sram_1`` at (155.574, 33.75) um when shifted
+     - 2.382% (16.70 mV)
+     - 2.236% (15.65 mV)
+     - 3.146% (22.02 mV)
    * - VSS
-     - 2.21% (15.5 mV)
-     - 2.01% (14.07 mV)
-     - 3.07% (21.48 mV)
-     - ``clock_htree_se_heap_2`` at (155.844, 29.16) um in sign-off, ``clock_sram_1`` at (155.574, 34.02) um in both estimates
+     - 2.276% (15.90 mV)
+     - 2.017% (14.12 mV)
+     - 3.628% (25.40 mV)
 
-The aligned grid meets the limit of 2.4% at the virus power on both rails.
-With the shift, VSS reaches 3.07% and misses it, so keep every engine on the
-alignment above. The IR record ("IR drop record") gives the same figures for
-run 26.
+With the shift only six whole pads fall on the die, three for each rail, and
+both rails miss the limit, so keep every engine on the array's offset.
 
 Power and IR drop
 -----------------
@@ -180,44 +191,51 @@ Power and IR drop
 The limit is a static drop of 3% per rail at 1.25 times the virus power,
 which is 2.4% at the virus power itself. Sign-off measures the power from
 the testbench's virus workload over 1,000 core cycles at the typical corner
-(0.7 V).
+(0.7 V), and feeds the grid from the bump array.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Run 26
+     - ``topk_eco2``, run 40
+     - ``topk_fast_eco2``, run 41
      - Source
    * - Virus power, TT 0.7 V
      - 101.3 mW
+     - 106.2 mW
      - Sign-off
    * - Virus power at 1.25 x
      - 126.6 mW
+     - 132.8 mW
      - Scaled from sign-off
    * - Worst drop, VDD, at 1.0 x
-     - 1.82% (12.7 mV)
+     - 2.382% (16.7 mV)
+     - 2.438% (17.1 mV), over the 2.4% limit
      - Sign-off
    * - Worst drop, VSS, at 1.0 x
-     - 2.21% (15.5 mV)
+     - 2.276% (15.9 mV)
+     - 2.363% (16.5 mV)
      - Sign-off
    * - Worst drop, VDD, at 1.25 x
-     - 2.28%
+     - 2.98%
+     - 3.05%
      - Scaled from sign-off
    * - Worst drop, VSS, at 1.25 x
-     - 2.76%
+     - 2.85%
+     - 2.95%
      - Scaled from sign-off
 
 Sign-off solves the block's grid with ideal supplies at the bump feed
 points. The drop in the bumps, the package and any chip-level grid above the
 block is not included and adds to the block's own drop, so the chip's IR
-budget must be shared out between the chip and the block. In run 26 the
-block alone takes 1.82% on VDD and 2.21% on VSS of the 2.4% at the virus
-power, which leaves 0.58% and 0.19% of the supply for the chip. The worst
-VSS point is a quadrant buffer of the heap's clock branches
-(``clock_htree_se_heap_2`` at (155.844, 29.16) um), which release 1.2 added
-beside the level 8 register files. The virus
-power counts each register file at more than the requirements give it, as
-Status explains, so the block's own drops above are pessimistic.
+budget must be shared out between the chip and the block. ``topk_eco2``
+leaves 0.018% of the supply on VDD and 0.12% on VSS for the chip at the virus
+power, and ``topk_fast_eco2`` leaves nothing on VDD. The worst VDD point of
+``topk_eco2`` is the SRAM clock buffer ``clock_sram_1`` at (155.574, 33.75)
+um, and that of ``topk_fast_eco2`` the middle register file of level 5 at
+(98.026, 104.544) um. The virus power counts each register file at more than
+the requirements give it, as Status explains, so the block's own drops
+above are pessimistic.
 
 Clocks
 ------
@@ -533,7 +551,7 @@ therefore estimates.
      - Pin loads from the typical view at every corner
    * - Virus power and both static drops
      - The register files' power from their Liberty and the specification's 2.0 mW a macro
-   * - Drop with the bump grid shifted
+   * - Drop with the bump array shifted
      - OpenROAD's power-grid analysis, not sign-off
 
 Spare cells and metal-only changes
@@ -604,15 +622,54 @@ budget. The other ring arcs and a few scan pins' arcs move by less than
 1 ps, and no arc of the streams or the TAP moves. The Liberty models of the changed layout carry these
 figures (run 27d).
 
+Metal-only change 2
+-------------------
+
+The layouts handed off are those of the second metal-only change ("Sawfly-TOPK
+plan", Metal-only change 2), made on release 1.3 (``topk_eco2``) and on the
+1.12 GHz grade (``topk_fast_eco2``). The chip sees two differences:
+
+* The TAP keeps INJECT and MACRO of an MBIST request through ``tap_trst_n``
+  ("Sawfly-TOPK interface", Test access port), so a reset just after a request
+  leaves either no run or the run as requested.
+* The ``VDD`` and ``VSS`` pins of the LEF abstract lie under the twelve bumps
+  of the array under Bump array, six for each rail.
+
+The base layers, the outline, the signal pins, the grid and the clock tree are
+those of the start. No cell is added, removed, resized or moved, and six nets
+change: the five tie nets of the flip-flops' reset pins and the
+``tap_trst_n`` net inside the TAP, whose wires to those pins are cut.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Masks
+     - Change
+   * - V2, M2, M3
+     - The five tie nets, and the cut ends of the reset net
+   * - V3, M4
+     - Short jogs of one tie net on release 1.3 and of two on the 1.12 GHz grade
+   * - M1, V1
+     - New V1 cuts of two tie nets on the 1.12 GHz grade, and their M1 enclosures. Unchanged on release 1.3
+   * - V4 to V9, M5 to M9, Pad
+     - Unchanged
+
+The Liberty arcs of ``tap_trst_n`` against ``tap_tck`` move by up to 3.4 ps at
+SS (4.9 ps on the 1.12 GHz grade), because the reset net has five loads fewer,
+and no other arc moves by more than 0.04 ps (runs 40 and 41), against a
+``tap_tck`` period of 20 ns.
+
 Hand-off views
 --------------
 
-``make views`` writes the views of release 1.2's final layout into
-``build/topk/views/``, and ``make eco1-views`` writes the same files for the
-changed layout of release 1.3, the one handed off, into
-``build/topk_eco1/views/``. "Release 1.3", Hand-off views, gives their sizes
-and SHA-256 sums, and ``views/eco1/`` holds the committed LEF, Liberty
-models and spare list of the changed layout.
+``make topk_eco2-views`` writes the views of the 1.06 GHz layout handed off
+into ``build/topk_eco2/views/``, and ``make topk_fast_eco2-views`` those of
+the 1.12 GHz layout into ``build/topk_fast_eco2/views/``. ``views/eco2/`` and
+``views/fast_eco2/`` hold their committed LEF, Liberty models and spare
+lists, and Speed grade 1.12 GHz below gives their SHA-256 sums. The views of
+the starting layouts (``make views``, ``make eco1-views``, ``make
+fast-views``) carry the supply pins of the old two-grid map.
 
 .. list-table::
    :header-rows: 1
@@ -647,37 +704,36 @@ six models, with the same values. From release 1.4 on, ``flow/lib_order.py``
 puts each pin's groups in a fixed order after the writer, which leaves the
 committed models byte for byte as they were ("Release 1.4").
 
-The LEF abstract, the two Liberty models and the spare list that go with
-this guide were built from run 24b's final layout, and run 26 rebuilt them
-identically. They are new with release 1.2, for the larger outline with the
-spare cells and the new bump offset.
+The LEF abstracts, Liberty models and spare lists that go with this guide
+were built from runs 40 and 41's changed layouts.
 
 Speed grade 1.12 GHz
 --------------------
 
-Release 1.4 adds a second grade, ``topk_fast``, which runs ``core_clk`` at
-893 ps (1.12 GHz) at the slow corner. It has release 1.3's function, outline,
-pins and bump offset, so either grade drops into the same slot of the
-floorplan. ``make check-lef`` compares its abstract with release 1.3's and
-finds no difference of size, pin name, order, layer or shape. Everything in
-this guide applies to both grades except what the table gives.
+The second grade runs ``core_clk`` at 893 ps (1.12 GHz) at the slow corner.
+It has release 1.3's function, outline, pins and bump array, so either grade
+drops into the same slot of the floorplan. ``make checks-fast-eco2``
+compares the abstract of ``topk_fast_eco2`` with that of ``topk_eco2`` and
+finds no difference of size, pin name, order, layer or shape; the two files
+are the same byte for byte. Everything in this guide applies to both grades
+except what the table gives.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 36 36
 
    * - Item
-     - 1.06 GHz grade (``topk_eco1``, release 1.3)
-     - 1.12 GHz grade (``topk_fast``)
+     - 1.06 GHz grade (``topk_eco2``)
+     - 1.12 GHz grade (``topk_fast_eco2``)
    * - ``core_clk`` in func and mbist
      - 943 ps
      - 893 ps
    * - Clock insertion delay to the latest pin, SS and FF (clock report)
-     - 322.3 and 218.8 ps (run 26)
-     - 332.4 and 225.7 ps (run 35)
-   * - Mean clock arrival, SS and FF (clock report)
-     - 299.5 and 200.2 ps
-     - 301.1 and 201.1 ps
+     - 322.3 and 218.8 ps (run 40)
+     - 332.4 and 225.7 ps (run 41)
+   * - Mean clock arrival of the port registers, SS (clock report)
+     - 299.6 ps
+     - 301.1 ps
    * - Skew over all clock pins, SS and FF (clock report)
      - 70.4 and 50.4 ps
      - 76.0 and 55.5 ps
@@ -685,23 +741,23 @@ this guide applies to both grades except what the table gives.
      - 251.9 to 260.2 ps
      - 256.4 to 266.9 ps
    * - Virus power at TT (sign-off)
-     - 101.3 mW (run 29)
-     - 106.2 mW (run 35)
-   * - Static IR drop at 1.0 x virus power (sign-off)
-     - 1.82% VDD, 2.21% VSS
-     - 1.90% VDD, 2.11% VSS
+     - 101.3 mW (run 40)
+     - 106.2 mW (run 41)
+   * - Static IR drop at 1.0 x virus power, from the bump array (sign-off)
+     - 2.382% VDD, 2.276% VSS
+     - 2.438% VDD (over 2.4%), 2.363% VSS
    * - Setup at SS and hold at FF (sign-off)
      - +15.4 and +8.3 ps
      - +14.2 and +7.6 ps
    * - LEF abstract
-     - SHA-256 ``6d22546f...0645915``
+     - SHA-256 ``fbf9f197...efa7ab9b``
      - the same file, byte for byte
    * - Liberty model at SS
-     - SHA-256 ``ff45c887...2e736063``
-     - SHA-256 ``ab76b411...21aa5df8be``
+     - SHA-256 ``59bf3a2d...da25fce9``
+     - SHA-256 ``6cc038ad...7edac277``
    * - Liberty model at FF
-     - SHA-256 ``75e88173...cffc7e7ed``
-     - SHA-256 ``30f7f956...42b51e51``
+     - SHA-256 ``eab15db0...06e396aa``
+     - SHA-256 ``ca0da625...00698e59``
 
 The port budgets are absolute in both grades (380 ps ingress, 470 ps
 egress, 2.5 ns ring), so the chip's column decoder and result writer see the
@@ -712,36 +768,44 @@ netlist, clock tree, spare cells and masks. Its heap level forms the pair
 write in fewer gates (``doc/plan.rst``, Speed grade 1.12 GHz, RTL patch), which
 is proven equal to release 1.3's level and passes release 1.3's testbench
 unchanged. Its grid has three more M5 pairs across the level 8 channel.
-``make fast-views`` writes its views into ``build/topk_fast/views/``, with the
-same files as above, and ``views/fast/`` holds the committed LEF, Liberty
-models and spare list.
+``make topk_fast_eco2-views`` writes the views of its layout with change 2
+into ``build/topk_fast_eco2/views/``, with the same files as above, and
+``views/fast_eco2/`` holds the committed LEF, Liberty models and spare list.
 
-The grade's spine can be balanced to its own mean arrival, 1.6 ps later at
+The grade's spine can be balanced to its own mean arrival, 1.5 ps later at
 SS than the 1.06 GHz grade's, and its latest pin is 10.1 ps later. Its
 register files stay the earliest pins, as in the 1.06 GHz grade.
 
 Status
 ------
 
-Run 26 passed every sign-off item and every check of the project's own. One
-item remains open in the sign-off pending list:
+``topk_eco2`` passed every sign-off item (run 40) and every check of the
+project's own. Two items remain open in the sign-off pending list:
 
 .. list-table::
    :header-rows: 1
    :widths: 36 38 26
 
    * - Item
-     - Run 26
+     - Figure
      - Target
+   * - Static drop on VDD of ``topk_fast_eco2``, fed from the bump array
+     - 2.438% (17.1 mV) at the middle register file of level 5 (run 41)
+     - 2.4% at the virus power (3% at 1.25 x)
    * - Power of each register file in the virus power
-     - 7.87 mW, its own Liberty power of 5.87 mW plus the locked 2.0 mW, so 101.3 mW for the block
+     - 7.87 mW, its own Liberty power of 5.87 mW plus the locked 2.0 mW, so 101.3 mW for ``topk_eco2`` (run 40)
      - 2.0 mW, as the requirements state, which would put the block near 42 mW (estimate)
 
-The power row means that the virus power, and both static drops with it,
-overstate the block for chip planning. The drops pass at the higher power.
-"Run 13: closure of the open sign-off items", Static IR drop, gives the
-details.
+The 1.12 GHz grade is therefore not signed off on IR. Its M8 and M9 mesh
+already has the deck's widest straps at the closest spacing, so the drop
+can't be lowered in metal alone, and a new run of the grade with its level 5
+register files nearer a VDD bump or more grid below M8 has not been made.
 
-Setup at SS is met by 15.4 ps and hold at FF by 8.3 ps. Hold stays within
-a few ps of the 4 to 6 ps by which flat timing at the top read hold inside a
-block worse than the block alone, so check hold in flat timing at the top.
+The power row means that the virus power, and both static drops with it,
+overstate the block for chip planning. "Run 13: closure of the open sign-off
+items", Static IR drop, gives the details.
+
+Setup at SS is met by 15.4 ps and hold at FF by 8.3 ps on ``topk_eco2``, and
+by 14.2 ps and 7.6 ps on ``topk_fast_eco2``. Hold stays within a few ps of
+the 4 to 6 ps by which flat timing at the top read hold inside a block worse
+than the block alone, so check hold in flat timing at the top.

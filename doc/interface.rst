@@ -293,9 +293,10 @@ Writes to ID and COUNT are ignored and set no flag. A read of an unused
 address is acknowledged like any other read, so software that discovers the
 ring can read every address of every node and find STATUS clean.
 
-The map above is that of the changed layout (release 1.3, metal-only change
-1), which is the layout handed off. The base layout (release 1.2) differs in
-two places, and software tells the two apart by the ID version:
+The map above is that of release 1.3 (metal-only change 1), which the
+layouts handed off keep, since metal-only change 2 leaves the ring station as
+it is. The base layout (release 1.2) differs in two places, and software
+tells the two apart by the ID version:
 
 .. list-table:: Register map differences between the layouts
    :header-rows: 1
@@ -397,7 +398,10 @@ asynchronously to Test-Logic-Reset, which selects IDCODE. Capture-IR loads
 Data registers shift least significant bit first. An Update-DR of MBIST_CTRL
 with START set requests an MBIST run, unless BUSY reads 1, in which case it is
 ignored. The register still takes the value, and only the request is ignored.
-INJECT and MACRO are held with the request.
+INJECT and MACRO are held with the request, from its rise until the next
+request, and ``tap_trst_n`` does not clear the held copy. In the layouts
+before metal-only change 2 it did, so a run that the core had already taken
+could start without the injection.
 
 .. list-table:: MBIST_STATUS
    :header-rows: 1
@@ -496,7 +500,7 @@ below, counted in cycles of its own clock while that clock runs.
      - Returns CONFIG to its reset value, clears the error flags, COUNT_VALID and any START request
    * - ``tap_trst_n``
      - 2 ``tap_tck`` cycles, with ``tap_tms`` high while it rises
-     - Puts the TAP in Test-Logic-Reset, selects IDCODE, withdraws any MBIST request and clears ABORTED
+     - Puts the TAP in Test-Logic-Reset, selects IDCODE, clears MBIST_CTRL and ABORTED, and withdraws any MBIST request
 
 ``core_rst_n`` and ``ring_rst_n`` pass through two-flop synchronizers and a
 pipelined reset tree. ``s_axis_tready`` and ``m_axis_tvalid`` fall at most
@@ -539,6 +543,8 @@ Where requests meet
      - The core takes the request only while ``test_mode`` is 0. STATE reads RESET while ``test_mode`` is 1, so the station withdraws a pending request
    * - MBIST request, and a core reset or ``test_mode`` at 0
      - The TAP withdraws the request and sets ABORTED
+   * - MBIST request, and ``tap_trst_n``
+     - The reset withdraws the request. If the core had already taken it, the run goes ahead with the requested INJECT and MACRO, and MBIST_STATUS gives its result once it ends. Otherwise no run starts and MBIST_STATUS keeps the last result
    * - An ingress beat and the end of a query
      - ``s_axis_tready`` is low outside the ingest phase, so no beat is taken before START or after TLAST
    * - Two rows with equal keys at the K boundary

@@ -413,7 +413,8 @@ The three clocks are asynchronous to each other. Uncertainty is 28 ps for
 setup and 8 ps for hold on all three clocks. Core and ring flip-flops have
 synchronous resets only, because the ASAP7 scan flip-flops have no
 asynchronous reset. Datapath registers are not reset. The TAP uses
-``tap_trst_n`` as an asynchronous reset and is not scanned.
+``tap_trst_n`` as an asynchronous reset and is not scanned. Its held copies of
+INJECT and MACRO have no reset (metal-only change 2).
 
 Crossings
 ~~~~~~~~~
@@ -456,7 +457,7 @@ the faster clock's period, and its hold check is dropped.
    * - MBIST request, INJECT, MACRO
      - TAP to core
      - Four-phase, synchronized in the core
-     - INJECT and MACRO are held with the request. The core accepts only while ``test_mode`` is 1, it is not in reset and it has seen the request low
+     - INJECT and MACRO load when the request rises and have no reset, so they hold until the next request, ``tap_trst_n`` included. The core accepts only while ``test_mode`` is 1, it is not in reset and it has seen the request low
    * - MBIST acknowledge, abort, done
      - core to TAP
      - Synchronized in the TAP
@@ -531,6 +532,9 @@ cycles of margin. The station serves frames from the first ring cycle after
 its internal reset falls.
 
 ``tap_trst_n`` clears the TAP at once, and the MBIST request falls with it.
+A request that the core's synchronizer took just before the fall can still
+be accepted, and the run then reads INJECT and MACRO, which the reset leaves
+as they are.
 The core sees the fall within three core cycles and a cycle later drops its
 abort flag, and its acknowledge unless a run is still going, 3.8 ns in all. The TAP's flag synchronizers are not reset,
 so they follow within three ``tap_tck`` edges. A new MBIST start needs an IR
@@ -903,33 +907,53 @@ wrappers.
 Bumps and power
 ~~~~~~~~~~~~~~~
 
-Bumps lie on a 50 um pitch for each rail, VDD at (25 + 50i, 23.5 + 50j) um
-and VSS at (50 + 50i, 48.5 + 50j) um from the die's lower-left corner,
-wherever the whole 16 um pad falls on the die. The integration notes place
-each engine with its lower-left corner on the chip's bump grid at this offset.
-The rows would sit at the half pitch (25 um), but a third VDD row there needs
-a die 133 um tall, and the die handed off is 197.64 x 131.76 um. The bump
-script (``flow/bumps.py``) therefore puts the rows as high as the die allows,
-on a 0.5 um step, so the third VDD row ends 0.26 um inside the north edge.
-The die holds twelve VDD bumps (x = 25, 75, 125, 175, y = 23.5, 73.5, 123.5)
-and six VSS bumps (x = 50, 100, 150, y = 48.5, 98.5). VSS has half as many
-bumps as VDD, so it is the rail to watch in the IR record.
+The block is fed from one array of 16 um bumps on a 50 um pitch, at (25 +
+50i, 23.5 + 50j) um from the die's lower-left corner, wherever the whole pad
+falls on the die. The rails alternate in both directions: a bump carries VDD
+where i + j is even and VSS where it is odd, so each rail has six bumps and
+the nearest bumps of one rail are 70.7 um apart. The integration notes place
+each engine with its lower-left corner on the chip's bump array at this
+offset. The rows would sit at the half pitch (25 um), but a third row there
+needs a die 133 um tall, and the die handed off is 197.64 x 131.76 um. The
+bump script (``flow/bumps.py``) therefore puts the rows as high as the die
+allows, on a 0.5 um step, so the third row ends 0.26 um inside the north
+edge.
 
-Level 5 and the left macro of level 7 lie between the VDD columns at x = 75
-and 125 um, the right macro of level 7 on the x = 125 column, and levels 6 and
-8 between x = 125 and 175 um or just east of it. The SRAM power is therefore
-spread over three VDD columns, so that no VDD bump feeds more than about 5 mW
-of it at 1.0 x (R10). The macro script shares each macro's 2.0 mW linearly
-between the nearest VDD bumps in x and y and prints the share of every bump.
-With these positions the largest share is about 4.0 mW, at the bump at (125,
-23.5) um (estimate, from the macro stage's log).
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Bump centres (um)
+   * - VDD
+     - (25, 23.5), (125, 23.5), (75, 73.5), (175, 73.5), (25, 123.5), (125, 123.5)
+   * - VSS
+     - (75, 23.5), (175, 23.5), (25, 73.5), (125, 73.5), (75, 123.5), (175, 123.5)
+
+The map is that of metal-only change 2, which moves the supply pins of the
+LEF abstract and the sign-off feed points onto the array
+(``flow/bump_map.py``) and leaves the grid as it is. The layouts that it
+starts from (releases 1.2 and 1.3 and the 1.12 GHz grade) were signed off with
+twelve VDD bumps on this array and six VSS bumps on a second grid offset by
+25 um, which an array of 50 um pitch can't hold. With the rails the other way
+round, VDD at (25, 23.5) um replaced by VSS, the VDD drop of release 1.2's
+layout reads 2.43% against 2.4%, and with VDD first it reads 2.38% (run 39),
+so VDD takes the first bump.
+
+The register files lie between and beside the VDD bumps at x = 75, 125 and
+175 um. Split between the two nearest VDD bumps by distance, their 20 mW
+puts about 6 to 6.5 mW on the bump at (125, 123.5) um and 5.6 mW on the bump
+at (125, 23.5) um (estimates), more than the 5 mW that R10 aimed at with the
+denser VDD grid. The sign-off drop on each grade takes the place of that
+guideline (runs 40 and 41).
 
 The virus power was estimated vectorless on the placed design, with a
 switching activity of 0.2 at the typical corner. Standard cells take about 40
 mW and the ten register files 20 mW (2.0 mW each), so the virus power is about
-60 mW at 1.0 x and 75 mW at 1.25 x, or 2.2 and 2.8 W/mm2 over the die. This is
-an estimate. The sign-off run gives the power from the activity of the virus
-workload.
+60 mW at 1.0 x and 75 mW at 1.25 x, or 2.3 and 2.9 W/mm2 over the 26,041 um2
+die. This is an estimate. The sign-off run gives the power from the activity
+of the virus workload, 101.3 mW on the 1.06 GHz grade (run 26, 3.9 W/mm2),
+because sign-off adds the locked 2.0 mW of each register file to its own
+Liberty power (``signoff/pending``).
 
 .. list-table::
    :header-rows: 1
@@ -948,7 +972,7 @@ workload.
    * - M5 to M7 over each macro
      - Each register file has a grid of its own (M5 every 0.54 um, M6 and M7 every 1.6 um) from its M4 pins to M8, with a 2.5 um grid halo above and below. Signals cross the macros between these straps
    * - M8, M9
-     - Power only, with the block's power pins on M9. Straps of 2.0 um with 1.0 um spacing, the widest and closest that the rules allow, so each net repeats every 6 um. VDD is centred at 24 + 6k um from the die's corner, so every pad of either rail covers three whole straps of its own net (two at the VSS pads at x = 150 um)
+     - Power only, with the block's power pins on M9. Straps of 2.0 um with 1.0 um spacing, the widest and closest that the rules allow, so each net repeats every 6 um. VDD straps are centred at x = 6 + 6k um and VSS straps at x = 9 + 6k um from the die's corner, so a pad covers three whole straps of its own net at the VDD pads at x = 25, 125 and 175 um and the VSS pads at x = 75 um, and two at the others
 
 The IR check is fed at points every 2 um along each M9 strap of the pad's net
 whose whole width lies under the pad, and the flow fails if a pad has no such
@@ -963,7 +987,7 @@ between M5 straps as the largest term, which the 5.4 um M5 pitch halved.
 The static drop limit is 3% per rail at 1.25 times the virus power. Static
 drop is linear in current, so at the virus power itself the limit is 3 / 1.25
 = 2.4%, which is the figure that sign-off checks at its typical corner (0.7 V,
-so 16.8 mV per rail). The IR record also gives the drop with the bump grid
+so 16.8 mV per rail). The IR record also gives the drop with the bump array
 shifted by half a pitch, as an estimate.
 
 Clock tree
@@ -1643,7 +1667,10 @@ across the level 8 channel (x 154.1 to 171.1 um) brought VSS to 1.940% for
 36 more M5 tracks, all in that channel, and no strap over the 512-bit buses.
 The grade takes that grid, and its clock-tree database read VDD 1.895% and
 VSS 1.934% (run 35). ``runs/ir_topk_fast.rst`` records each grid and tree
-with its worst drop and location.
+with its worst drop and location. Those figures are on the two-grid map of
+the layouts before metal-only change 2. On the bump array the grade's VDD
+drop reads 2.438% at the middle register file of level 5 (run 41), which the
+grid of this section does not meet.
 
 SLVT
 ~~~~
@@ -1660,6 +1687,94 @@ The tree is built to the 1.06 GHz grade's targets: register branches at
 325 ps, register files at 285 ps and capture gates at 335 ps on placement
 estimates. The limits stay as they are: 80 ps of
 skew, 350 ps of insertion delay and 30 ps from the mean for port registers.
+
+Metal-only change 2
+-------------------
+
+The second change is made in metal on the final database of each grade:
+release 1.3 (``topk_eco1``) for the 1.06 GHz grade and the 1.12 GHz grade's
+own layout (``topk_fast``). It is signed off as the levels ``topk_eco2`` and
+``topk_fast_eco2``, which include the locked limits of ``topk_eco1`` and
+``topk_fast``. It mends two faults that both grades share.
+
+* The TAP cleared its held copies of INJECT and MACRO on ``tap_trst_n``. A
+  request that the core's synchronizer had already taken could then start a
+  run without the injection. The copies now have no reset
+  (``eco/eco2/rtl.patch``), as Crossings describes.
+* The supply pins and sign-off's feed points move to the bump array of
+  Bumps and power. The grid stays as it is.
+
+Patches and build
+~~~~~~~~~~~~~~~~~
+
+``eco/eco2/rtl.patch`` and ``eco/eco2/tb.patch`` apply to a copy of each
+start's patched sources, in ``build/topk_eco2/src`` and
+``build/topk_fast_eco2/src``. The testbench patch extends the
+``mbist_resets`` run, since the bench holds twelve runs at most: after its
+own steps it lets ``tap_tck`` raise a request for a run with INJECT on macro
+4 right after a run with INJECT on macro 6, drops ``tap_trst_n`` 0 to 4 ns
+after the raising edge in 0.1 ns steps, and requires MBIST_STATUS 16'h0101
+(no run) or 16'h0041 (the run as requested) 1,611 core cycles later. On
+release 1.3's RTL 16 of the 41 trials read 16'h0003, a run without the
+injection, and with the patch none does.
+
+The stages (``eco/eco2/rules.mk``, ``make topk_eco2`` and ``make
+topk_fast_eco2``) each save a database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Result
+   * - Synthesis of the patched RTL
+     - ``flow/synth.tcl``, at the grade's period
+     - ``1_synth.v``, the netlist that ``equiv`` compares with
+   * - Reset pins
+     - ``eco/eco2/reset.py``
+     - ``1_reset.odb``
+   * - Routing of the tie nets
+     - ``flow/eco_route.tcl``, with every other wire kept
+     - ``3_route.odb``
+   * - Extraction and timing
+     - ``flow/eco_time.tcl``, ``flow/wire_diff.py``
+     - ``4_extract.spef``, the changed wires
+   * - Final database
+     - ``flow/final.tcl``
+     - ``6_final.odb``, DEF, netlist, GDS
+   * - Feed points and views
+     - ``eco/eco2/power_sources.py``, the base's view rules with ``BUMP_ARRAY=1``
+     - ``power_sources.toml``, LEF, Liberty, SDC, spare list
+
+Reset pins
+~~~~~~~~~~
+
+The five flip-flops (``tap.mbist_inject`` and ``tap.mbist_macro[3:0]``) are
+``DFFASRHQNx1`` with SETN held high by a TIEHI beside each. ``reset.py``
+moves each RESETN pin from the buffered ``tap_trst_n`` net onto the TIEHI net
+of the same flop, so no cell is added, removed, resized or moved. It then
+cuts the reset net's wires to the five freed pins and keeps the rest of that
+net, since routing the 62-pin net again would move its wires on M4 to M6. A
+path of the net goes when it reaches no kept pin and its removal splits no
+kept pin from the driver, and a straight wire that runs on from a freed pin
+is shortened to its last contact with the kept wires. It removes 19 of the
+net's 349 paths on release 1.3 and shortens one, and 28 of 290 on the
+1.12 GHz grade. The five tie nets are then routed again with guides on M1 to
+M4. The change touches V2, M2, M3, V3 and M4 on release 1.3, and also M1 and
+V1 on the grade, where two tie nets get new V1 cuts, and keeps every layer
+from V4 up on both. ``make checks-fast-eco2`` compares the grade's LEF
+abstract with ``topk_eco2``'s, since both now carry the array's pins.
+
+Sign-off
+~~~~~~~~
+
+Each level's ``[frozen]`` table starts from its start's final database and
+keeps the ports, clock tree, base layers, pins, pin order and outline, and
+every layer from V4 up. The goals hold cells added, removed, resized and
+moved at 0, and the nets rerouted at 6, the five tie nets and the reset net.
+The crossing reason of INJECT and MACRO says that they have no reset, and
+the feed points are ``signoff/topk_eco2_power.toml`` and
+``signoff/topk_fast_eco2_power.toml``, written from each changed layout.
 
 Verification
 ------------

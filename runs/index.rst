@@ -380,6 +380,46 @@ fast corner. A dash means the stage did not produce the figure.
      - 0
      - 11,278.5 and 11,444.3 (topk, topk_fast), and 222.3 and 226.6 of spares
      - 72,890 and 74,019, and 1,957 and 1,995 spares
+   * - 38 (rebuild of the three starting layouts at ``96aca97`` from an empty build, new machine)
+     - 4
+     - final of all three levels and their views, equal to runs 29 and 35
+     - +15.4 and +14.2 (runs 29 and 35)
+     - 0
+     - +8.3 and +7.6 (runs 29 and 35)
+     - 0
+     - 0
+     - 11,278.5 and 11,444.3 (topk, topk_fast), and 222.3 and 226.6 of spares
+     - 72,890 and 74,019, and 1,957 and 1,995 spares
+   * - 39 (sign-off power and IR of runs 38's layouts, fed from one bump array)
+     - 4
+     - no layout; VDD 2.382% (release 1.2) and 2.438% (grade) with VDD at the first pad
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 40 (metal-only change 2 on release 1.3, ``topk_eco2``)
+     - 4
+     - final, views, sign-off PASS, every check passed
+     - +15.4
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 11,278.5, and 222.3 of spares
+     - 72,890, and 1,957 spares
+   * - 41 (metal-only change 2 on the 1.12 GHz grade, ``topk_fast_eco2``)
+     - 4
+     - final, views, sign-off OPEN on the VDD drop (2.438%), every check passed
+     - +14.2
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 11,444.3, and 226.6 of spares
+     - 74,019, and 1,995 spares
 
 Each run has a record beside this table, named after its number
 (``r01_batch.rst`` to ``r27_eco1.rst``); runs 16 and 17 share
@@ -396,7 +436,9 @@ Run 29's WNS and hold are sign-off's, at SS and FF. Runs 30 to 35 share
 ``r30_fast_grade.rst``, the 1.12 GHz grade's IR entries are in
 ``ir_topk_fast.rst``, and run 35's WNS and hold are sign-off's. Runs 36 and
 37 are recorded in ``release_1.4.rst``; their WNS and hold are sign-off's, for
-``topk`` and ``topk_fast``. Release 1.0 is described in ``release_1.0.rst``,
+``topk`` and ``topk_fast``. Runs 38 to 41 share ``r38_eco2.rst``, the changed
+layouts' IR entries are in ``ir_topk_eco2.rst`` and ``ir_topk_fast_eco2.rst``,
+and runs 40 and 41's WNS and hold are sign-off's. Release 1.0 is described in ``release_1.0.rst``,
 release 1.1 in ``release_1.1.rst``, release 1.2 in ``release_1.2.rst``,
 release 1.3 in ``release_1.3.rst``, and the attempts at release 1.4 in
 ``release_1.4.rst``.

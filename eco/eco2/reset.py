@@ -227,6 +227,8 @@ def main():
         print(f"reset: {inst.getName()}/RESETN moved from {before.getName()} to {high.getName()}")
 
     # Check that cells are the start's, in the start's places
+    # These checks and the guides below repeat eco/eco1/tie.py, which stays as it is
+    # because release 1.3's stages depend on it.
     start_cells = {inst.getName(): inst for inst in start.getInsts()}
     cells = {inst.getName(): inst for inst in block.getInsts()}
     if set(cells) != set(start_cells):
