@@ -121,7 +121,11 @@ database (run 38's) at commit ``f9668c8`` and later:
    eco: after, fast corner, setup 248.5 ps, hold 9.2 ps
    wire diff: 6 nets with changed wires, 1 of them neighbours that the router also took up
 
-The neighbour is the reset net itself, whose wires the reset stage cut. The
+The neighbour is the reset net itself, whose wires the reset stage cut.
+``runs/eco2_change.png`` (and ``runs/fast_eco2_change.png`` for run 41) shows
+the five flip-flops in red and the wires of the six changed nets near them in
+yellow, drawn by ``eco/eco2/change_shapes.py`` and ``eco/eco1/change_image.py``
+from the final GDS. The
 routing took 456 s on 7 threads with no fault. Against release 1.3 the
 reset net lost 9 V2 cuts, 6 M2 and 5 M3 shapes and gained one M2 shape, and
 the tie nets gained M3, V2 and, on one net, an M4 segment with two V3 cuts.

@@ -123,9 +123,17 @@ $$($(1)_DIR)/views/$$(DESIGN)_spares.tsv: $$($(1)_DIR)/6_final.odb build/$(2)/vi
 	  USED=$$($(1)_DIR)/reports/spares_used.rpt CHANGE="metal-only change 2 on $(2)" TARGET=$(1)-views OUTPUT=$$@ \
 	  $$(OPENROAD_PYTHON) eco/eco1/spare_list.py)
 
+# Picture of the flip-flops whose reset pins moved and of the changed wires near them
+$$($(1)_DIR)/reports/change.png: $$($(1)_DIR)/6_final.gds $$($(1)_DIR)/1_reset.odb eco/eco2/change_shapes.py eco/eco1/change_image.py
+	$$(call eco2_stage,$(1),change_shapes,INPUT_DB=$$($(1)_DIR)/6_final.odb REPORTS=$$($(1)_DIR)/reports \
+	  OUTPUT=$$($(1)_DIR)/reports/change_shapes.tsv $$(OPENROAD_PYTHON) eco/eco2/change_shapes.py)
+	$$(call eco2_stage,$(1),change_image,klayout -zz -rd gds=$$($(1)_DIR)/6_final.gds \
+	  -rd shapes=$$($(1)_DIR)/reports/change_shapes.tsv -rd layer_properties=$$(PLATFORM_DIR)/KLayout/asap7.lyp \
+	  -rd output=$$@ -r eco/eco1/change_image.py)
+
 # Hand-off views, by the base's rules in the change's folder, with the supply
 # pins of the LEF abstract on the bump array
-$(1)-views: $$($(1)_DIR)/1_synth.v $$(addprefix $$($(1)_DIR)/,$$($(1)_GIVEN))
+$(1)-views: $$($(1)_DIR)/1_synth.v $$(addprefix $$($(1)_DIR)/,$$($(1)_GIVEN)) $$($(1)_DIR)/reports/change.png
 	$$(MAKE) --no-print-directory OUT=$$($(1)_DIR) $(if $(3),GRADE=$(3)) BUMP_ARRAY=1 \
 	  $$(addprefix -o $$($(1)_DIR)/,$$($(1)_GIVEN)) $$(addprefix $$($(1)_DIR)/,$$($(1)_MADE))
 

@@ -34,7 +34,7 @@ alternating (`doc/integration.rst`, Bump array). The grid itself is
 unchanged. The change is made on each grade's final database with no cell
 added, removed, resized or moved: five reset pins move to the tie nets beside
 them, the reset net's wires to them are cut, and the five tie nets are routed
-again.
+again (`runs/eco2_change.png`).
 
 `topk_eco2` ended its sign-off run with **SIGNOFF PASS** (30 passed, frozen
 18 of 18), with a static drop of 2.382% on VDD and 2.276% on VSS from the
