@@ -11,7 +11,8 @@ every layout bit for bit and passed every check but one: sign-off's rebuilt
 check failed on all three levels, because the Liberty model writer put one
 pin's two timing groups in another order than in the committed views. Commit
 ``5458010`` fixes the order, and run 37 showed the fix on run 36's build
-folder. The release run itself has to be made again from an empty folder.
+folder. The release run was not made again: metal-only change 2 (runs 38 to
+41, ``r38_eco2.rst``) changes the layouts handed off, on both grades.
 
 Run 36: first release run (commit ``24e4d86``)
 ----------------------------------------------

@@ -142,7 +142,7 @@ the start's layout where change 2 leaves it as it is.
 | Ingress throughput, virus workload | 8,000 rows in 1,000 cycles | 8,000 (testbench) | 40 | 8,000 (testbench, 893 ns window) | 41 |
 | Placed cells | about 50,000 | 72,890 and 1,957 spares in the final layout | 26, 40 | 74,019 and 1,995 spares in the final layout | 35, 41 |
 | DRC, LVS, routing | clean | clean (sign-off) | 40 | clean (sign-off) | 41 |
-| Liberty models against the layout | 2 ps or 2% | no arc apart, of 3,748 at each corner (Liberty check) | 40 | LIB_FAST | 41 |
+| Liberty models against the layout | 2 ps or 2% | no arc apart, of 3,748 at each corner (Liberty check) | 40 | no arc apart, of 3,748 at each corner (Liberty check) | 41 |
 | Mutants, coverage | 26 of 30, 14 of 20; 90% | 29 of 30, 17 of 20; 99.7% lines, 99.8% branches | 40 | 29 of 30, 17 of 20; 99.7% lines, 99.8% branches | 41 |
 | Metal-only change 2: cells added, removed, resized, moved | 0 | 0, 0, 0, 0 (sign-off frozen) | 40 | 0, 0, 0, 0 (sign-off frozen) | 41 |
 | Metal-only change 2: nets rerouted | 6, the five tie nets and the reset net | 6 (sign-off frozen) | 40 | 6 (sign-off frozen) | 41 |
