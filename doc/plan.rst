@@ -1710,13 +1710,14 @@ Patches and build
 ``eco/eco2/rtl.patch`` and ``eco/eco2/tb.patch`` apply to a copy of each
 start's patched sources, in ``build/topk_eco2/src`` and
 ``build/topk_fast_eco2/src``. The testbench patch extends the
-``mbist_resets`` run, since the bench holds twelve runs at most: after its
-own steps it lets ``tap_tck`` raise a request for a run with INJECT on macro
-4 right after a run with INJECT on macro 6, drops ``tap_trst_n`` 0 to 4 ns
-after the raising edge in 0.1 ns steps, and requires MBIST_STATUS 16'h0101
-(no run) or 16'h0041 (the run as requested) 1,611 core cycles later. On
-release 1.3's RTL 16 of the 41 trials read 16'h0003, a run without the
-injection, and with the patch none does.
+``mbist_resets`` run, since the bench holds twelve runs at most. After its
+own steps, each of 41 trials ends a run with INJECT on macro 6, requests a
+run with INJECT on macro 4, pulls ``tap_trst_n`` low 0 to 4 ns after the
+``tap_tck`` edge that raises the request (in 0.1 ns steps), and 1,611 core
+cycles later requires MBIST_STATUS 16'h0101 (no run) or 16'h0041 (the run as
+requested). The sweep must give both. On release 1.3's RTL 16 of the 41
+trials read 16'h0003, a run without the injection, and with the patch none
+does.
 
 The stages (``eco/eco2/rules.mk``, ``make topk_eco2`` and ``make
 topk_fast_eco2``) each save a database:
