@@ -97,7 +97,11 @@ points below sign-off.
      - 2.853%
 
 Each lowers one rail only by raising the other past the limit, so the grade
-stays at 2.44% on VDD with this grid. The M8 and M9 straps are already 2.0 um
+stays at 2.44% on VDD with this grid. Run 41's voltage file shows where the
+17.1 mV lie: the cells beside the register file read 8.4 to 9.8 mV of drop,
+and its own supply pins 8.8 to 17.1 mV, so about half of the worst drop is
+in the register file's own M5 to M7 grid and pins, and the rest in the mesh
+and the spread from the bumps. The M8 and M9 straps are already 2.0 um
 wide at 1.0 um spacing, the deck's widest and closest, so the mesh can't
 carry more in metal alone. Moving the level 5 register files toward a VDD
 bump or adding grid below M8 means a new run of the grade, which was not made.
