@@ -203,10 +203,11 @@ The project needs these installed tools, used where they lie:
 tools. `.ci/run` installs the packages it uses (with pytest for the model
 tests) and then calls it. It stops at the first failure. It passed in
 1,405 s in a fresh clone of commit `d4282be`, in 1,726 s in one of
-`b46ff2e`, in 1,579 s in one of `5458010` and in 1,605 s in one of
-`5c0a70b`, each with an empty HOME, at the
-flow's six threads, beside the grade's routing, its `--release` run and run
-36's checks.
+`b46ff2e`, in 1,579 s in one of `5458010`, in 1,605 s in one of
+`5c0a70b` and in 1,185 s in one of `2bc346e`, with change 2's steps, each
+with an empty HOME, at the flow's six threads, beside other runs (the
+grade's routing, its `--release` run, run 36's checks, and the project's
+checks on `topk_fast_eco2` for `2bc346e`).
 
 | Step | Command | What it shows |
 |---|---|---|
