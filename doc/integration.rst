@@ -700,9 +700,9 @@ driving cells removed. A driving cell on the clock pin would otherwise be
 counted into every arc of the model. The model writer's order of a pin's
 timing groups is not fixed by its inputs: in run 36 it wrote ``tap_trst_n``'s
 ``setup_rising`` and ``setup_falling`` groups the other way round in five of
-six models, with the same values. From release 1.4 on, ``flow/lib_order.py``
-puts each pin's groups in a fixed order after the writer, which leaves the
-committed models byte for byte as they were ("Release 1.4").
+six models, with the same values. ``flow/lib_order.py`` therefore puts each
+pin's groups in a fixed order after the writer, which leaves the models
+committed before it byte for byte as they were ("Release 1.4").
 
 The LEF abstracts, Liberty models and spare lists that go with this guide
 were built from runs 40 and 41's changed layouts.
