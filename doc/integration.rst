@@ -18,8 +18,8 @@ run 26 ("Run 26: release 1.2 build"), ``make signoff`` from a clean checkout
 of release 1.2, commit ``2d0a34a``, and those of power, IR drop and timing
 from the change's sign-off runs 40 and 41 ("Runs 38 to 41: metal-only change
 2"). Each table names its source. ``topk_eco2`` passed every sign-off item
-(run 40). ``topk_fast_eco2`` passed every item but its VDD drop, which
-Status lists.
+(run 40), in its ``--release`` run as well. ``topk_fast_eco2`` passed every
+item but its VDD drop, which Status lists.
 
 Outline
 -------

@@ -181,6 +181,11 @@ and record N/A (record wrote the level's first figures to
      - 99.7%, 99.8%
      - 99.7% (761 of 763), 99.8% (441 of 442)
 
+The same configuration then ran with ``--release`` at commit ``705752d``
+and ended with **SIGNOFF PASS** after 1,547 s: 31 passed, with lock 2 of 2,
+rebuilt 5 of 5, frozen 18 of 18 and record 18 of 18 (every main figure
+within 2% of the recorded ones), and antenna, levels and faults N/A.
+
 ``equiv`` proved the changed netlist against the patched RTL's synthesized
 one, in which INJECT and MACRO are flip-flops without reset, so a
 ``DFFASRHQNx1`` with both of its set and reset pins on a TIEHI net matched a
@@ -255,9 +260,10 @@ Open and not run
 * ``topk_fast_eco2`` is not signed off on IR: 2.438% on VDD against 2.4%.
   Its remedy is a new run of the grade, not made.
 * No ``make signoff`` of one commit from an empty folder has run since the
-  change, and the two sign-off runs were ``--record`` runs, not ``--release``
-  runs. Run 38 built the starts, and the change's stages ran in that folder
-  from a second checkout with the same build.
+  change. Run 38 built the starts, and the change's stages and sign-off runs
+  ran in that folder from a second checkout with the same build. Only
+  ``topk_eco2`` has a ``--release`` run; ``topk_fast_eco2``'s can't pass
+  while its drop stands open.
 * ``topk_eco2`` meets the VDD limit by 0.018 points.
 * The sweep of ``tap_trst_n`` accepts either outcome at every delay (design
   review H4). INJECT and MACRO are unknown from power-up until the first

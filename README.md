@@ -25,13 +25,12 @@ handed off are those of metal-only change 2:
 Metal-only change 2 (`doc/plan.rst`, Metal-only change 2) mends two faults
 that both grades shared. A `tap_trst_n` just after an MBIST request with
 INJECT could start a run without the injection, because the reset cleared
-the request's INJECT and MACRO while the core could still accept it; the TAP
-now keeps them through `tap_trst_n` (`eco/eco2/rtl.patch`). And the signed-off
-IR drop rested on six VSS bumps 25 um off the VDD grid, which a 50 um bump
-pitch can't give; the block's supply pins and sign-off's feed points now lie
-on one 50 um array of twelve bumps that carries both rails, the rails
-alternating (`doc/integration.rst`, Bump array). The grid itself is
-unchanged. The change is made on each grade's final database with no cell
+the request's INJECT and MACRO while the core could still accept it. The TAP
+now keeps them through `tap_trst_n` (`eco/eco2/rtl.patch`). The signed-off IR
+drop rested on six VSS bumps 25 um off the VDD grid, which a 50 um bump pitch
+can't give. The block's supply pins and sign-off's feed points now lie on one
+50 um array of twelve bumps that carries both rails, the rails alternating
+(`doc/integration.rst`, Bump array). The grid itself is unchanged. The change is made on each grade's final database with no cell
 added, removed, resized or moved: five reset pins move to the tie nets beside
 them, the reset net's wires to them are cut, and the five tie nets are routed
 again (`runs/eco2_change.png`).
@@ -45,8 +44,9 @@ its closest spacing, the other ways of sharing the bumps put one rail higher
 still (run 39), and moving the register files or adding grid below M8 needs
 a new run of the grade, which has not been made. The item stands in
 `signoff/pending`. Both runs were `--record` runs in this session's build
-(`runs/r38_eco2.rst`), not `--release` runs of a `make signoff` from an
-empty folder.
+(`runs/r38_eco2.rst`), and `topk_eco2` then passed its `--release` run too
+(31 passed: lock, rebuilt, frozen 18 of 18 and record 18 of 18). Neither was
+part of a `make signoff` from an empty folder.
 
 The layouts that change 2 starts from stay buildable and keep their own
 levels: release 1.2 (`topk`, commit `2d0a34a`), release 1.3 (`topk_eco1`,
@@ -204,8 +204,8 @@ tools. `.ci/run` installs the packages it uses (with pytest for the model
 tests) and then calls it. It stops at the first failure. It passed in
 1,405 s in a fresh clone of commit `d4282be`, in 1,726 s in one of
 `b46ff2e`, in 1,579 s in one of `5458010`, in 1,605 s in one of
-`5c0a70b` and in 1,185 s in one of `2bc346e`, with change 2's steps, each
-with an empty HOME, at the flow's six threads, beside other runs (the
+`5c0a70b`, in 1,185 s in one of `2bc346e` and in 1,165 s in one of
+`ce161eb`, the last two with change 2's steps, each with an empty HOME, at the flow's six threads, beside other runs (the
 grade's routing, its `--release` run, run 36's checks, and the project's
 checks on `topk_fast_eco2` for `2bc346e`).
 
